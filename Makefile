@@ -1,0 +1,45 @@
+# Marten-CORR build: model, bench, flow and sign-off
+SHELL := /bin/bash
+LAGS ?= 56
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/marten_corr.toml
+
+.PHONY: all model cases lint bench mutants early check signoff clean
+
+all: place
+
+# Reference model and generated cases
+model:
+	$(PYTHON) model/selftest.py
+
+cases:
+	$(PYTHON) tools/make_cases.py --lags $(LAGS) --out tests/cases
+
+# RTL lint
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  --top-module marten_corr $$($(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))") rtl/models/*.v \
+	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v
+
+# Bench on the RTL under sign-off
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+include flow/flow.mk
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/pnr/3_place.odb
+
+# What CI runs after the bench
+check: early
+	$(PYTHON) tools/check_floorplan.py build/pnr/3_place.odb
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
+clean:
+	rm -rf build/*

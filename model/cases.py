@@ -1,0 +1,194 @@
+"""Test scenarios for the Marten-CORR testbench, generated for one LAGS value."""
+
+import cmath
+from dataclasses import dataclass, field
+
+from marten_model import BIN_STEP, MASK32, SEQUENCE_SAMPLES, Config
+from stimulus import Stimulus, Target
+
+PURPOSES = {
+    "workload": "sustained stream of one target that is acquired in dwell 0 and centred from dwell 2",
+    "track_strong": "strong target 4.1 samples and 0.4 bin off centre, centred at acquisition and settled by the track loop",
+    "track_weak": "the track_strong geometry 30 dB weaker with the same gains, settling the same way",
+    "acquire": "acquisition steps by CODE_STEP, finds the target 18 whole lags off centre, centres and holds track",
+    "shift_change": "two targets in track while SHIFT changes from 5 to 6 at dwell 2 through the dwell record",
+    "reacquire": "transmitter five codes ahead of the core, so acquisition must find code index 3",
+    "loss": "target gone after dwell 2, two weak dwells end track and acquisition resumes stepping",
+    "errors": "two targets with PHY error flags on scattered words, whose samples are zeroed",
+}
+
+
+@dataclass
+class Scenario:
+    name: str
+    stimulus: Stimulus
+    config: Config
+    dwells: int
+    shift_change: tuple = None
+    actions: list = field(default_factory=list)
+    centred_dwells: list = field(default_factory=list)
+    final_mode: int = 1
+    settle: bool = False
+
+    @property
+    def purpose(self):
+        return PURPOSES[self.name]
+
+
+def polar(magnitude, degrees):
+    return magnitude * cmath.exp(1j * cmath.pi * degrees / 180.0)
+
+
+def bins(count):
+    """NCO word of a Doppler offset in bins, modulo 2^32."""
+    return int(round(count * BIN_STEP)) & MASK32
+
+
+def window_delay(phase, lag, transmit_offset=0):
+    """Delay in samples of a target at a lag of the window at code phase P."""
+    return phase + lag + transmit_offset
+
+
+def scenarios(lags):
+    centre = lags // 2
+    result = []
+
+    # workload
+    phase = 1000
+    nco = bins(3)
+    result.append(Scenario(
+        name="workload",
+        stimulus=Stimulus(
+            code_seed=0x1234567,
+            targets=[Target(window_delay(phase, centre + 3), polar(150, 40), polar(120, -70), (nco + bins(1.25)) & MASK32)],
+        ),
+        config=Config(shift=6, code_step=lags, acq_threshold=0x01000000, track_threshold=0x00800000,
+                      det_threshold=0x00400000, loss_dwells=4, gains=0x11, code_phase_init=phase, nco_init=nco),
+        dwells=4,
+        actions=["acquired", "ignored", "track", "track"],
+        centred_dwells=[2, 3],
+    ))
+
+    # track loop, strong and weak
+    phase = 3000
+    nco = bins(-5)
+    for name, scale, thresholds in (
+        ("track_strong", 1.0, (0x01000000, 0x00800000, 0x00800000)),
+        ("track_weak", 10 ** (-30 / 20), (0x00008000, 0x00004000, 0x00004000)),
+    ):
+        result.append(Scenario(
+            name=name,
+            stimulus=Stimulus(
+                code_seed=0x0BADC0DE,
+                targets=[Target(window_delay(phase, centre + 4.1), polar(320 * scale, 20), polar(300 * scale, 110),
+                                (nco + bins(-0.4)) & MASK32)],
+                noise_seed=0x13579BDF,
+            ),
+            config=Config(shift=7, code_step=lags, acq_threshold=thresholds[0], track_threshold=thresholds[1],
+                          det_threshold=thresholds[2], loss_dwells=4, gains=0x11, code_phase_init=phase, nco_init=nco),
+            dwells=6,
+            actions=["acquired", "ignored", "track", "track", "track", "track"],
+            centred_dwells=[2, 3, 4, 5],
+            settle=True,
+        ))
+
+    # acquisition from an offset
+    phase = 200
+    nco = bins(1)
+    result.append(Scenario(
+        name="acquire",
+        stimulus=Stimulus(
+            code_seed=0x7F4A7C15,
+            targets=[Target(window_delay(phase + lags, 10), polar(200, -30), polar(160, 75), (nco + bins(-2.2)) & MASK32)],
+            noise_seed=0x0F1E2D3C,
+        ),
+        config=Config(shift=6, code_step=lags, acq_threshold=0x01000000, track_threshold=0x00800000,
+                      det_threshold=0x00400000, loss_dwells=4, gains=0x22, code_phase_init=phase, nco_init=nco),
+        dwells=6,
+        actions=["step", "step", "acquired", "ignored", "track", "track"],
+        centred_dwells=[4, 5],
+    ))
+
+    # SHIFT change through the dwell record
+    phase = 5000
+    nco = bins(2)
+    result.append(Scenario(
+        name="shift_change",
+        stimulus=Stimulus(
+            code_seed=0x2F6B1E93,
+            targets=[
+                Target(window_delay(phase, centre - 2), polar(90, 135), polar(80, -15), (nco + bins(0.3)) & MASK32),
+                Target(window_delay(phase, centre + 9), polar(30, 60), polar(25, 200), (nco + bins(3.5)) & MASK32),
+            ],
+            noise_seed=0x6A09E667,
+        ),
+        config=Config(shift=5, code_step=lags, acq_threshold=0x00800000, track_threshold=0x00200000,
+                      det_threshold=0x00100000, loss_dwells=4, gains=0x11, code_phase_init=phase, nco_init=nco),
+        dwells=5,
+        shift_change=(2, 6),
+        actions=["acquired", "ignored", "track", "track", "track"],
+        centred_dwells=[2, 3, 4],
+    ))
+
+    # transmitter ahead of the core by five codes
+    transmit_offset = 5 * 2048
+    delay = 37
+    phase = (delay - transmit_offset - (lags - 12) - lags) % SEQUENCE_SAMPLES
+    nco = 0
+    result.append(Scenario(
+        name="reacquire",
+        stimulus=Stimulus(
+            code_seed=0x5BD1E995,
+            transmit_offset=transmit_offset,
+            targets=[Target(delay, polar(180, 10), polar(170, 100), bins(0.2))],
+            noise_seed=0x3C6EF372,
+        ),
+        config=Config(shift=6, code_step=lags, acq_threshold=0x01000000, track_threshold=0x00800000,
+                      det_threshold=0x00400000, loss_dwells=4, gains=0x11, code_phase_init=phase, nco_init=nco),
+        dwells=6,
+        actions=["step", "step", "acquired", "ignored", "track", "track"],
+        centred_dwells=[4, 5],
+    ))
+
+    # loss of track
+    phase = 7000
+    nco = bins(-1)
+    result.append(Scenario(
+        name="loss",
+        stimulus=Stimulus(
+            code_seed=0x9E3779B9,
+            targets=[Target(window_delay(phase, centre + 2), polar(160, 250), polar(150, 330), (nco + bins(-0.3)) & MASK32,
+                            end_sample=3 * 32768)],
+            noise_seed=0x510E527F,
+        ),
+        config=Config(shift=6, code_step=lags, acq_threshold=0x01000000, track_threshold=0x00800000,
+                      det_threshold=0x00400000, loss_dwells=2, gains=0x11, code_phase_init=phase, nco_init=nco),
+        dwells=6,
+        actions=["acquired", "ignored", "track", "weak", "lost", "ignored"],
+        centred_dwells=[2],
+        final_mode=0,
+    ))
+
+    # PHY error flags
+    phase = 9000
+    nco = bins(4)
+    error_words = [(5, 0), (6, 1), (1000, 0), (1000, 1), (1000, 2), (1000, 3), (2049, 2), (2050, 2), (2051, 2),
+                   (8191, 3), (8193, 0), (12000, 1), (16385, 3), (20000, 2), (24575, 0), (24577, 1), (30000, 3)]
+    result.append(Scenario(
+        name="errors",
+        stimulus=Stimulus(
+            code_seed=0x1B873593,
+            targets=[
+                Target(window_delay(phase, centre + 1), polar(170, 0), polar(140, 90), (nco + bins(-0.5)) & MASK32),
+                Target(window_delay(phase, centre - 12), polar(60, 45), polar(60, 225), (nco + bins(-4)) & MASK32),
+            ],
+            noise_seed=0x9B05688C,
+            error_words=error_words,
+        ),
+        config=Config(shift=6, code_step=lags, acq_threshold=0x01000000, track_threshold=0x00800000,
+                      det_threshold=0x00400000, loss_dwells=4, gains=0x11, code_phase_init=phase, nco_init=nco),
+        dwells=4,
+        actions=["acquired", "ignored", "track", "track"],
+        centred_dwells=[2, 3],
+    ))
+    return result

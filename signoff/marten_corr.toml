@@ -1,0 +1,32 @@
+include = "signoff/marten_corr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/marten_corr/base/1_synth.v"
+odb = "build/pnr/6_final.odb"
+gds = "build/pnr/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/marten_corr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/marten_corr_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; test_mode only enables the clock gates in shift"
