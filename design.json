@@ -36,35 +36,114 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833},
-    {"port": "rx0_clk", "period_ns": 3.332, "target_ns": 3.333},
-    {"port": "rx1_clk", "period_ns": 3.332, "target_ns": 3.333},
-    {"port": "rx2_clk", "period_ns": 3.332, "target_ns": 3.333},
-    {"port": "rx3_clk", "period_ns": 3.332, "target_ns": 3.333},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "rx0_clk",
+      "period_ns": 3.332,
+      "target_ns": 3.333
+    },
+    {
+      "port": "rx1_clk",
+      "period_ns": 3.332,
+      "target_ns": 3.333
+    },
+    {
+      "port": "rx2_clk",
+      "period_ns": 3.332,
+      "target_ns": 3.333
+    },
+    {
+      "port": "rx3_clk",
+      "period_ns": 3.332,
+      "target_ns": 3.333
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx0_rst_n", "active": "low", "sync": false},
-    {"port": "rx1_rst_n", "active": "low", "sync": false},
-    {"port": "rx2_rst_n", "active": "low", "sync": false},
-    {"port": "rx3_rst_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "marten_corr_tb",
-    "files": ["tb/marten_corr_tb.sv"],
+    "files": [
+      "tb/marten_corr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=track",
+      "+test=acquire",
+      "+test=shift_change",
+      "+test=reacquire",
+      "+test=loss",
+      "+test=resets",
+      "+test=lanes",
+      "+test=ahb",
+      "+test=resets_min",
+      "+test=backpressure"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/marten_model.py",
-  "macros": ["fakeregfile_32x46", "fakeram7_256x32", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/marten_corr_func.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/marten_corr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

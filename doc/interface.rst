@@ -107,8 +107,12 @@ the core has staged it, and the register file then holds the new value. If
 ends with ERROR and, for a write, the register file keeps its old value.
 
 The link is up once the register image sent after a reset of either side
-has been acknowledged by the core. It goes down when the core enters reset
-and after ``hresetn``.
+has been acknowledged by the core. It goes down after ``hresetn``, and when
+the core enters reset, seen at the hclk side through the core's reset
+synchronizer and two ``hclk`` flip-flops (about 3 ``hclk`` cycles). An
+access that starts in that interval ends with ERROR. Since ``hresetn``
+returns ``RELEASE_DELAY`` to its reset value, a resent image that changes it
+restarts the read schedule and acquisition at the next strobe.
 
 Register map
 ------------
@@ -190,7 +194,7 @@ Register map
      - ``STATUS``
      - R, core
      -
-     - [3:0] lane usable, [7:4] lane overrun seen, [8] mode (1 track), [9] configuration applied, [10] read schedule running
+     - [3:0] lane usable, [7:4] lane overrun seen, [8] mode (1 track), [9] register image received (link up at the core), [10] read schedule running
    * - 0x084
      - ``LANE_LATENCY``
      - R, core

@@ -182,8 +182,10 @@ across restarts, see below). Each sample carries a tag:
   accumulators at a restart is discarded
 * marker, the OR of the usable lanes' marker bits on the first sample of a word
 
-Dwell numbers count from 0 after ``core_rst_n`` and go on counting across
-restarts. A dwell that a restart cuts short gives no results.
+Dwell numbers count from 0 after ``core_rst_n``. A dwell that a restart cuts
+short gives no results, and the first dwell of the new schedule takes its
+number again. It therefore writes the same period-buffer half, never the
+half that the Doppler engine may still be reading for the dwell before.
 
 Dwell settings
 --------------
@@ -402,7 +404,9 @@ rounding, and 22-bit signed values hold every stage. Bin b's power is
 
     P(k, b) = sq(X_re >>> 5) + sq(X_im >>> 5) + sq(Y_re >>> 5) + sq(Y_im >>> 5)
 
-Each term is at most 23,171^2 < 2^29, so P fits 32 bits unsigned.
+The twiddle magnitude is slightly above 16,384, so a shifted component can
+reach 23,172 and a term 23,172^2, just above 2^29. Four such terms stay
+below 2^31, so P fits 32 bits unsigned.
 
 Peak search
 -----------
@@ -431,14 +435,17 @@ the merged summary takes the newer dwell's fields and adds up the dropped
 counts, and its dropped-dwell count grows by one. A dwell that delivered any
 detection always finds room for its own summary, so every delivered
 detection is followed by the summary that ranges it. The pending summary
-goes into the FIFO as soon as three words are free. The sample path never
+goes into the FIFO as soon as three words are free. A summary that arrives in
+the cycle in which the pending register would empty is merged first, and the
+merged summary leaves one cycle later. The sample path never
 stalls.
 
 Search and track control
 ------------------------
 
-Track control has two modes, acquisition and track, and a mode epoch that
-changes at every mode change and restart. The results of dwell d arrive
+Track control has two modes, acquisition and track, and a 2-bit mode epoch
+that counts up at every mode change and restart. Two bits are needed because
+a lock and a restart can both come while one dwell is in flight. The results of dwell d arrive
 during dwell d+1 and set the next setting, which is applied at dwell d+2.
 Every update starts from dwell d's own recorded setting, never from the live
 one. Results of a dwell whose epoch is not the current one are ignored: the
@@ -528,7 +535,8 @@ earlier. RD must cover the pin-to-buffer path of the latest lane:
 With the reset value RD = 18 the latency from E0 to lag zero is exactly
 RD + 13 = 31 cycles, whatever the lanes' phases and skews within the window,
 and at most 31 cycles from the latest lane's pin. ``LANE_LATENCY`` reports
-the cycles from E0 to the marked word's arrival at lag zero.
+the cycles from E0 to the first marked word that reaches lag zero after it.
+If none arrives within 255 cycles, the register keeps its old value.
 
 Floorplan and clocking
 ----------------------
