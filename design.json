@@ -135,7 +135,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/marten_corr_func.sdc"
+      "constraints/marten_corr.sdc"
     ]
   },
   "goal": {

@@ -144,7 +144,7 @@ module marten_corr #(
     wire [21:0] next_p;
     wire [31:0] next_f;
     wire        track_mode;
-    wire        track_epoch;
+    wire [1:0]  track_epoch;
 
     // Front end to correlator
     wire [11:0] smp_xi;
@@ -163,14 +163,14 @@ module marten_corr #(
     // Dwell records, by dwell parity
     wire [15:0] rec0_dwell;
     wire        rec0_mode;
-    wire        rec0_epoch;
+    wire [1:0]  rec0_epoch;
     wire [21:0] rec0_p;
     wire [31:0] rec0_f;
     wire [2:0]  rec0_shift;
     wire [31:0] rec0_det_thr;
     wire [15:0] rec1_dwell;
     wire        rec1_mode;
-    wire        rec1_epoch;
+    wire [1:0]  rec1_epoch;
     wire [21:0] rec1_p;
     wire [31:0] rec1_f;
     wire [2:0]  rec1_shift;

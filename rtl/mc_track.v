@@ -20,11 +20,11 @@ module mc_track #(
     input  wire [31:0] res_dm,
     input  wire [31:0] res_dp,
     input  wire        rec0_mode,
-    input  wire        rec0_epoch,
+    input  wire [1:0]  rec0_epoch,
     input  wire [21:0] rec0_p,
     input  wire [31:0] rec0_f,
     input  wire        rec1_mode,
-    input  wire        rec1_epoch,
+    input  wire [1:0]  rec1_epoch,
     input  wire [21:0] rec1_p,
     input  wire [31:0] rec1_f,
     input  wire [13:0] cfg_code_step,
@@ -41,7 +41,7 @@ module mc_track #(
     output reg  [21:0] next_p,
     output reg  [31:0] next_f,
     output reg         track_mode,
-    output reg         track_epoch
+    output reg  [1:0]  track_epoch
 );
 
     localparam [6:0] CENTRE = LAGS / 2;
@@ -91,7 +91,7 @@ module mc_track #(
 
     // Record of the reporting dwell
     wire        rec_mode = res_parity ? rec1_mode : rec0_mode;
-    wire        rec_epoch = res_parity ? rec1_epoch : rec0_epoch;
+    wire [1:0]  rec_epoch = res_parity ? rec1_epoch : rec0_epoch;
     wire [21:0] rec_p = res_parity ? rec1_p : rec0_p;
     wire [31:0] rec_f = res_parity ? rec1_f : rec0_f;
     wire        result_current = rec_epoch == track_epoch && rec_mode == track_mode;
@@ -249,13 +249,13 @@ module mc_track #(
             next_p <= 22'd0;
             next_f <= 32'd0;
             track_mode <= 1'b0;
-            track_epoch <= 1'b0;
+            track_epoch <= 2'd0;
             loss_count <= 4'd0;
         end else if (restart) begin
             next_p <= {cfg_code_phase_init, 8'b0};
             next_f <= cfg_nco_init;
             track_mode <= 1'b0;
-            track_epoch <= !track_epoch;
+            track_epoch <= track_epoch + 2'd1;
             loss_count <= 4'd0;
         end else if (state == S_ADD_HIGH) begin
             if (outcome == OUT_WEAK) begin
@@ -268,12 +268,12 @@ module mc_track #(
 
             if (outcome == OUT_LOCK) begin
                 track_mode <= 1'b1;
-                track_epoch <= !track_epoch;
+                track_epoch <= track_epoch + 2'd1;
             end
 
             if (to_acquisition) begin
                 track_mode <= 1'b0;
-                track_epoch <= !track_epoch;
+                track_epoch <= track_epoch + 2'd1;
             end
         end
     end

@@ -19,11 +19,11 @@ name = "fakeram_256x64"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/marten_corr_func.sdc"]
+sdc = ["constraints/marten_corr.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/marten_corr_shift.sdc"]
+sdc = ["constraints/marten_corr.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
