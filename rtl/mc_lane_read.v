@@ -55,7 +55,9 @@ module mc_lane_read (
     mc_sync_cell u_slip_sync    (.clk(clk), .d(slip_toggle),    .q(slip_synced));
     mc_sync_cell u_overrun_sync (.clk(clk), .d(overrun_toggle), .q(overrun_synced));
 
-    // Read pointer towards the lane, one bit change per read
+    // Read pointer towards the lane, one bit change per read. Each lane keeps
+    // its own copy, so that every Gray bus starts beside its own lane.
+    (* keep *)
     always @(posedge clk) begin
         if (rst) begin
             rptr_gray <= 6'd0;
