@@ -1,10 +1,10 @@
 # Marten-CORR build: model, bench, flow and sign-off
 SHELL := /bin/bash
-LAGS ?= 56
+LAGS ?= 40
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/marten_corr.toml
 
-.PHONY: all model cases lint bench mutants early check signoff clean
+.PHONY: all model cases lint bench mutants early ci signoff clean
 
 all: place
 
@@ -32,14 +32,17 @@ include flow/flow.mk
 
 # Constraints and taps on the placed database
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early build/pnr/3_place.odb
-
-# What CI runs after the bench
-check: early
-	$(PYTHON) tools/check_floorplan.py build/pnr/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_place.odb --out build/signoff/early
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 clean:
 	rm -rf build/*
+
+# The test command: what CI runs on every landing
+ci: model
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(MAKE) place
+	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_place.odb --out build/signoff/early
+	$(MAKE) check-floorplan

@@ -1,0 +1,74 @@
+# Synthesis, floorplan and placement of marten_corr
+#
+# Each stage reruns when the content of its inputs changes: a stage's .sum file holds a checksum of its
+# inputs and is rewritten only when that checksum differs, so file dates alone never start a stage.
+
+PROJECT_ROOT ?= $(abspath .)
+FLOW_DIR     ?= $(PROJECT_ROOT)/flow
+RTL_DIR      ?= $(PROJECT_ROOT)/rtl
+SDC          ?= $(PROJECT_ROOT)/constraints/marten_corr.sdc
+BUILD_DIR    ?= $(PROJECT_ROOT)/build
+LAGS         ?= 56
+FLOW_THREADS ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+
+STAGE_DIR    = $(BUILD_DIR)/flow/lags$(LAGS)
+ORFS_RESULTS = $(STAGE_DIR)/orfs/results/asap7/marten_corr/base
+OPENROAD_RUN = openroad -exit -no_init -threads $(FLOW_THREADS)
+
+# The platform's own list is replaced on the command line, with DFFHQx4 added because it has no scan twin
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export PROJECT_ROOT FLOW_DIR RTL_DIR SDC STAGE_DIR LAGS FLOW_HOME
+
+RTL_FILES      = $(sort $(wildcard $(RTL_DIR)/*.v))
+SYNTH_INPUTS   = $(RTL_FILES) $(FLOW_DIR)/config.mk $(SDC)
+FLOOR_INPUTS   = $(STAGE_DIR)/synth.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(SDC)
+PLACE_INPUTS   = $(STAGE_DIR)/floorplan.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(SDC)
+
+# checksum of the named files and words, rewritten only on a change
+define content_sum
+	@mkdir -p $(@D)
+	@( echo "$(notdir $(1)) $(2)"; cat $(1) ) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+.PHONY: synth floorplan place check-floorplan FORCE
+synth: $(STAGE_DIR)/1_synth.odb
+floorplan: $(STAGE_DIR)/2_floorplan.odb
+place: $(STAGE_DIR)/3_place.odb
+
+$(STAGE_DIR)/synth.sum: FORCE
+	$(call content_sum,$(SYNTH_INPUTS),LAGS=$(LAGS) $(SYNTH_DONT_USE))
+
+$(STAGE_DIR)/floorplan.sum: $(STAGE_DIR)/synth.sum FORCE
+	$(call content_sum,$(FLOOR_INPUTS))
+
+$(STAGE_DIR)/place.sum: $(STAGE_DIR)/floorplan.sum FORCE
+	$(call content_sum,$(PLACE_INPUTS))
+
+# Synthesis
+$(STAGE_DIR)/1_synth.odb: $(STAGE_DIR)/synth.sum
+	rm -rf $(STAGE_DIR)/orfs
+	mkdir -p $(STAGE_DIR)/logs
+	/usr/bin/time -f "synth %e s %M kB" -o $(STAGE_DIR)/logs/synth.time \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	    WORK_HOME=$(STAGE_DIR)/orfs NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	    synth > $(STAGE_DIR)/logs/synth.log 2>&1
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(STAGE_DIR)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# Floorplan, scan flops, pins, taps and power grid
+$(STAGE_DIR)/2_floorplan.odb: $(STAGE_DIR)/floorplan.sum | $(STAGE_DIR)/1_synth.odb
+	/usr/bin/time -f "floorplan %e s %M kB" -o $(STAGE_DIR)/logs/floorplan.time \
+	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/floorplan.log $(FLOW_DIR)/floorplan.tcl > /dev/null
+
+# Global placement, scan chains, repair and detailed placement
+$(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/place.sum | $(STAGE_DIR)/2_floorplan.odb
+	/usr/bin/time -f "place %e s %M kB" -o $(STAGE_DIR)/logs/place.time \
+	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/place.log $(FLOW_DIR)/place.tcl > /dev/null
+
+# Placed design against the floorplan and scan targets
+check-floorplan: $(STAGE_DIR)/3_place.odb
+	CHECK_DB=$(STAGE_DIR)/3_place.odb CHECK_CHAINS=$(STAGE_DIR)/scan_chains.txt \
+	    openroad -exit -no_init $(PROJECT_ROOT)/tools/check_floorplan.tcl
