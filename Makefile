@@ -46,3 +46,9 @@ ci: model
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_place.odb --out build/signoff/early
 	$(MAKE) check-floorplan
+
+# Layout picture of a stage's database: make picture DB=build/... PNG=runs/....png
+picture:
+	SHOT_DB=$(DB) SHOT_TXT=$(PNG).txt openroad -exit -no_init tools/layout_cells.tcl
+	klayout -zz -r tools/layout_picture.py -rd txt=$(PNG).txt -rd png=$(PNG)
+	rm -f $(PNG).txt $(PNG).oas

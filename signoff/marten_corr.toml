@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/marten_corr/base/1_synth.v"
-odb = "build/pnr/6_final.odb"
-gds = "build/pnr/6_final.gds"
+synth = "build/flow/lags40/1_synth.v"
+odb = "build/flow/lags40/6_final.odb"
+gds = "build/flow/lags40/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"

@@ -1,0 +1,42 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Setup
+figures are at SS (0.63 V, 100 C) with 5% derate; placement figures use
+estimated wiring. Hold is at FF. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - core_clk WNS (ps)
+     - core_clk TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``synth_sizing``
+     - synthesis, LAGS 40, 48, 56
+     -
+     -
+     -
+     -
+     -
+     - 21,573 / 23,036 / 24,503
+   * - ``place_l40_run1``
+     - placement
+     - -1,786
+     - -14,180,951
+     - not run
+     -
+     -
+     - 23,365
+   * - ``place_l40_run2``
+     - placement
+     - -81.8
+     - -3,953
+     - not run
+     -
+     -
+     - 23,666
