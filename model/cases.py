@@ -7,7 +7,8 @@ from marten_model import BIN_STEP, MASK32, SEQUENCE_SAMPLES, Config
 from stimulus import Stimulus, Target
 
 PURPOSES = {
-    "workload": "sustained stream of one target that is acquired in dwell 0 and centred from dwell 2",
+    "dense": "four targets at scattered lags and bins over a threshold near the sidelobe floor, so detections "
+             "cover most lags and bins; odd RELEASE_DELAY and a small SHIFT that keeps the sums' low bits",
     "track_strong": "strong target 4.1 samples and 0.4 bin off centre, centred at acquisition and settled by the track loop",
     "track_weak": "the track_strong geometry 30 dB weaker with the same gains, settling the same way",
     "acquire": "acquisition steps by CODE_STEP, finds the target 18 whole lags off centre, centres and holds track",
@@ -29,6 +30,9 @@ class Scenario:
     centred_dwells: list = field(default_factory=list)
     final_mode: int = 1
     settle: bool = False
+    detection_range: tuple = (0, 64)
+    detected_lags: list = field(default_factory=list)
+    detected_bins: list = field(default_factory=list)
 
     @property
     def purpose(self):
@@ -53,20 +57,29 @@ def scenarios(lags):
     centre = lags // 2
     result = []
 
-    # workload
-    phase = 1000
-    nco = bins(3)
+    # dense detections
+    phase = 11000
+    nco = bins(-2)
     result.append(Scenario(
-        name="workload",
+        name="dense",
         stimulus=Stimulus(
-            code_seed=0x1234567,
-            targets=[Target(window_delay(phase, centre + 3), polar(150, 40), polar(120, -70), (nco + bins(1.25)) & MASK32)],
+            code_seed=0x3243F6A9,
+            targets=[
+                Target(window_delay(phase, centre), polar(10, 30), polar(9, -60), (nco + bins(0.2)) & MASK32),
+                Target(window_delay(phase, 15), polar(6, 100), polar(7, 10), (nco + bins(-3)) & MASK32),
+                Target(window_delay(phase, 42), polar(5, -140), polar(5, 75), (nco + bins(5.4)) & MASK32),
+                Target(window_delay(phase, 7), polar(4, 160), polar(5, -20), (nco + bins(-6.7)) & MASK32),
+            ],
+            noise_seed=0x85A308D3,
         ),
-        config=Config(shift=6, code_step=lags, acq_threshold=0x01000000, track_threshold=0x00800000,
-                      det_threshold=0x00400000, loss_dwells=4, gains=0x11, code_phase_init=phase, nco_init=nco),
-        dwells=4,
-        actions=["acquired", "ignored", "track", "track"],
-        centred_dwells=[2, 3],
+        config=Config(shift=2, release_delay=19, code_step=lags, acq_threshold=0x01000000, track_threshold=0x00800000,
+                      det_threshold=0x00004000, loss_dwells=4, gains=0x71, code_phase_init=phase, nco_init=nco),
+        dwells=3,
+        actions=["acquired", "ignored", "track"],
+        centred_dwells=[0, 1, 2],
+        detection_range=(60, 300),
+        detected_lags=[15],
+        detected_bins=[13],
     ))
 
     # track loop, strong and weak

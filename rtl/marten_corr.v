@@ -1,6 +1,6 @@
 // Marten-CORR top level: lane receivers, elastic buffers and the core units
 module marten_corr #(
-    parameter LAGS = 56
+    parameter LAGS = 40
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,

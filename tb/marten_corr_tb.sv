@@ -163,6 +163,7 @@ module marten_corr_tb;
     int     last_verified;
     int     pressure_dropped;
     int     pressure_merged;
+    int     pressure_tail;
     logic   overrun_checked;
 
     // Case data
@@ -426,8 +427,11 @@ module marten_corr_tb;
             if (det_tdata !== last_data || det_tlast !== last_last)
                 fail($sformatf("det_tdata or det_tlast changed while stalled: %h -> %h", last_data, det_tdata));
         end
-        if (det_tvalid && det_tready && core_rst_n)
+        if (det_tvalid && det_tready && core_rst_n) begin
+            if (ready_mode == READY_WINDOW && edge_cycle >= ready_low_to && int'(det_tdata[59:44]) == expect_first_dwell)
+                pressure_tail = pressure_tail + 1;
             take_word(det_tdata, det_tlast, edge_cycle);
+        end
         last_valid = det_tvalid && core_rst_n;
         last_ready = det_tready;
         last_data = det_tdata;
@@ -560,6 +564,10 @@ module marten_corr_tb;
                 fail($sformatf("dwell %0d delivered detection %h that the model does not have in that order", dwell, group_word[word]));
             cursor = cursor + 1;
         end
+
+        // One ready window: nothing leaves the full FIFO, so the delivered detections are the model's first ones
+        if (ready_mode == READY_WINDOW && cursor != group_detections)
+            fail($sformatf("dwell %0d delivered %0d detections that are not the model's first ones", dwell, group_detections));
 
         if (summary0[63:18] !== model0[63:18])
             fail($sformatf("dwell %0d summary 0 %h, model %h", dwell, summary0, model0));
@@ -870,6 +878,7 @@ module marten_corr_tb;
         verified_dwells = 0;
         pressure_dropped = 0;
         pressure_merged = 0;
+        pressure_tail = 0;
         lane_source_on = 1'b1;
         start_strobes(case_e0);
     endtask
@@ -975,7 +984,7 @@ module marten_corr_tb;
     task automatic test_workload();
         real rate;
         longint span;
-        run_case("workload", READY_RANDOM);
+        run_case("dense", READY_RANDOM);
         if (verified_dwells != expect_dwells)
             fail($sformatf("%0d of %0d dwells reported within one dwell", verified_dwells, expect_dwells));
         span = longint'(last_verified - first_verified + 1) * DWELL;
@@ -1041,6 +1050,7 @@ module marten_corr_tb;
             wait_ps(rand_range(0, 5000));
             core_rst_n = 1'b1;
             wait_link();
+            reg_expect(A_STATUS, 32'h40F, 32'h0, "no lane usable before the schedule starts");
 
             shift = rand_range(0, 7);
             reg_write(A_RELEASE_DELAY, 18);
@@ -1268,6 +1278,23 @@ module marten_corr_tb;
         end
     endtask
 
+    // Write all 256 code words, then read them all back; gaps move the accesses against the code reader
+    task automatic code_memory_pass(input logic gaps);
+        for (int word = 0; word < 256; word++) begin
+            code_shadow[word] = {8'(word), 24'(rand32())};
+            if (gaps)
+                code_shadow[word] = {24'(rand32()), ~8'(word)};
+            reg_write(A_CODE + 12'(4 * word), code_shadow[word]);
+            if (gaps)
+                repeat (rand_range(0, 9)) ahb_align();
+        end
+        for (int word = 0; word < 256; word++) begin
+            reg_expect(A_CODE + 12'(4 * word), 32'hFFFF_FFFF, code_shadow[word], $sformatf("code word %0d read-back", word));
+            if (gaps)
+                repeat (rand_range(0, 9)) ahb_align();
+        end
+    endtask
+
     // Restart through a misplaced strobe shows the core's copy of the initial code phase and NCO word
     task automatic check_core_init(input string what);
         misplaced_strobe();
@@ -1283,6 +1310,11 @@ module marten_corr_tb;
         full_reset();
         wait_link();
 
+        // Core reset alone with every lane aligned: no lane is usable before a read of address 0
+        wait_core(1500);
+        core_reset_pulse(12000);
+        wait_link();
+
         // Zero-wait hclk registers and reset values
         ahb_access(1'b0, A_ID, 0, 3'd2, data, error);
         if (error || data !== ID_VALUE || last_waits != 0)
@@ -1291,7 +1323,7 @@ module marten_corr_tb;
         if (error || data !== 32'h1 || last_waits != 0)
             fail($sformatf("LINK read %h, hresp %b, %0d wait states", data, error, last_waits));
         check_config("reset values");
-        reg_expect(A_STATUS, 32'h700, 32'h200, "STATUS before the first strobe");
+        reg_expect(A_STATUS, 32'h70F, 32'h200, "STATUS before the first strobe");
         reg_expect(A_LANE_LATENCY, 32'hFF, 0, "LANE_LATENCY reset value");
         reg_expect(A_ERROR_WORDS, 32'hFFFF, 0, "ERROR_WORDS reset value");
         reg_expect(A_LATE_WORDS, 32'hFFFF, 0, "LATE_WORDS reset value");
@@ -1348,25 +1380,32 @@ module marten_corr_tb;
             fail("IDLE or BUSY not given a zero-wait OKAY");
         reg_expect(A_SHIFT, 32'h7, 0, "SHIFT after IDLE and BUSY transfers");
 
-        // Every configuration register and some code words
-        for (int index = 0; index < 11; index++) begin
-            value = rand32();
-            if (index == 1)
-                value = 18;
-            if (index == 10)
-                value = 32'h1;
-            reg_write(config_address(index), value);
+        // Every bit of every configuration register, odd and even values
+        for (int pattern = 0; pattern < 5; pattern++) begin
+            for (int index = 0; index < 11; index++) begin
+                case (pattern)
+                    0: value = 32'hFFFF_FFFF;
+                    1: value = 32'h5555_5555;
+                    2: value = 32'hAAAA_AAAA;
+                    3: value = 32'h0;
+                    default: value = rand32();
+                endcase
+                if (index == 10)
+                    value = value & 32'h1;
+                reg_write(config_address(index), value);
+                reg_expect(config_address(index), config_mask(index), value, $sformatf("pattern %0d read-back", pattern));
+            end
+            check_config($sformatf("configuration after pattern %0d", pattern));
         end
+        reg_write(A_CONTROL, 32'h3);
+        reg_expect(A_CONTROL, 32'h3, 32'h1, "CONTROL.RESTART reads 0");
+        reg_write(A_RELEASE_DELAY, 19);
+        reg_expect(A_RELEASE_DELAY, 32'h3F, 19, "odd RELEASE_DELAY");
+        reg_write(A_RELEASE_DELAY, 18);
         check_config("configuration read-back");
-        for (int word = 0; word < 256; word++)
-            code_shadow[word] = 32'h0;
-        for (int word = 0; word < 12; word++) begin
-            value = rand32();
-            reg_write(A_CODE + 12'(4 * word * 21), value);
-            code_shadow[word * 21] = value;
-        end
-        for (int word = 0; word < 12; word++)
-            reg_expect(A_CODE + 12'(4 * word * 21), 32'hFFFF_FFFF, code_shadow[word * 21], "code word read-back");
+
+        // Whole code memory with distinct words, before any schedule
+        code_memory_pass(1'b0);
 
         // Back-to-back transfers, with another slave's wait states in between
         for (int round = 0; round < 4; round++) begin
@@ -1379,6 +1418,9 @@ module marten_corr_tb;
         ready_mode = READY_RANDOM;
         start_strobes(next_grid(core_cycle + 64));
         wait_until_cycle(strobe_e0 + 100);
+
+        // Whole code memory again while the code reader runs
+        code_memory_pass(1'b1);
         check_core_init("before any reset");
 
         // hresetn alone while a core write waits, then a read in the first cycle after it
@@ -1585,20 +1627,26 @@ module marten_corr_tb;
         check_link_after("write and read after the transfer resets");
     endtask
 
-    // Ready low from before dwell 0's results until after dwell 4's: the FIFO fills, a summary waits and another merges
+    // Ready low from inside dwell 0's search until after dwell 2's summary: the FIFO fills, dwell 1's summary
+    // waits and dwell 2's merges into it
     task automatic test_backpressure();
-        load_case("shift_change");
+        load_case("dense");
         full_reset();
         wait_link();
         configure_case();
         start_case(OUT_PRESSURE);
-        ready_low_from = case_e0 + DWELL;
-        ready_low_to = ready_low_from + 4 * DWELL + 8192;
+        ready_low_from = case_e0 + case_release + DWELL + 2048;
+        ready_low_to = ready_low_from + 2 * DWELL + 4096;
         ready_mode = READY_WINDOW;
         finish_case();
-        $display("back-pressure: %0d detections dropped, %0d dwells merged", pressure_dropped, pressure_merged);
+        $display("back-pressure: %0d detections dropped, %0d dwells merged, %0d words of dwell %0d after the window",
+                 pressure_dropped, pressure_merged, pressure_tail, expect_first_dwell);
         if (pressure_dropped == 0 || pressure_merged == 0)
             fail("back-pressure dropped no detection or merged no summary");
+
+        // Sixteen FIFO words and the output register held dwell 0's last detections and its summary
+        if (pressure_tail != 17)
+            fail($sformatf("%0d words of dwell %0d left after the ready window, expected 17", pressure_tail, expect_first_dwell));
         ready_mode = READY_HIGH;
         reg_expect(A_CODE_PHASE, 32'h3F_FFFF, params[17], "CODE_PHASE after back-pressure");
         reg_expect(A_NCO_WORD, 32'hFFFF_FFFF, params[18], "NCO_WORD after back-pressure");

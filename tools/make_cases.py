@@ -48,9 +48,17 @@ def check(scenario, results, track, lags):
         code_error, freq_error = discriminators(results[-1], lags)
         if abs(code_error) > 128 or abs(freq_error) > 40:
             failures.append(f"not settled: code error {code_error}, frequency error {freq_error} (1/256)")
+    low, high = scenario.detection_range
     for result in results:
-        if len(result.detections) > 64:
-            failures.append(f"dwell {result.record.number} has {len(result.detections)} detections")
+        count = len(result.detections)
+        if count < low or count > high:
+            failures.append(f"dwell {result.record.number} has {count} detections, expected {low} to {high}")
+        for lag in scenario.detected_lags:
+            if not any(detection[0] == lag for detection in result.detections):
+                failures.append(f"dwell {result.record.number} has no detection at lag {lag}")
+        for bin_index in scenario.detected_bins:
+            if not any(detection[1] == bin_index for detection in result.detections):
+                failures.append(f"dwell {result.record.number} has no detection in bin {bin_index}")
     return failures
 
 
