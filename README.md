@@ -1,0 +1,87 @@
+# Marten-CORR
+
+Marten-CORR is the PMCW range-Doppler correlator of one receive beam of a
+coherent optical phased-array lidar SoC. It takes four converter lanes (X and
+Y polarization, I and Q, 1.2 GS/s) on their own recovered clocks, deskews them
+in two-clock SRAMs, removes the tracked carrier offset, correlates each
+polarization against the transmitted code at 40 range lags, keeps sixteen
+periods of sums in a ping-pong period buffer, and runs a 16-point Doppler
+FFT, power detection and a lag-Doppler peak search once per dwell. Search
+and track control steers the code phase and the NCO. Detections leave on an
+AXI4-Stream port; registers and the code memory are on AHB-Lite.
+
+The block is flat, in ASAP7, with a 1.2 GHz core clock, 13 SRAM macros and
+about 124,000 cells at `LAGS` = 40.
+
+![Placed layout, flip-flops coloured by unit](runs/place_l40_run2.png)
+
+**Status: not signed off.** The design is placed; clock trees, routing and
+the whole sign-off run are open (see below).
+
+## Targets and results
+
+Figures come from commit `FIGURES_COMMIT` unless a row names another run.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Throughput | 1.0 sample per cycle per polarization | 1.000 | bench `workload` (`bench_samples_per_cycle`) |
+| Report latency | within one dwell, 32,768 cycles | 3,715 cycles | bench `workload` |
+| Lane latency, latest pin to lag zero | at most 40 cycles | 30.93 cycles | bench `resets`, 20 resets |
+| Lane latency spread over 20 resets | 0 | 0 | bench `resets` |
+| Setup at SS, `core_clk` | 0 ps | -81.8 ps placed, estimated wiring | `runs/place_l40_run2.rst` |
+| Setup at SS, lane clocks and `hclk` | 0 ps | +56.7 ps, +317 ps placed | `runs/place_l40_run2.rst` |
+| Utilization at the start | 50% | 49.6% | `runs/place_l40_run2.rst` |
+| SLVT share | at most 28% | 13.8% of cells at synthesis | `runs/synth_sizing.rst` |
+| Cells | about 50,000 (estimate) | 124,053 at `LAGS` = 40 | `runs/synth_sizing.rst` |
+| Tree skew and insertion | 80 ps, 350 ps | not yet built | |
+| Gray-bus spread and delay | 150 ps, 700 ps | not yet measured on a routed database | |
+| Static IR drop | 2% | not yet run | |
+| Coverage | 90% of lines and branches | 98.96% lines, 97.86% branches | `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants` |
+| Sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; the rest not yet run | |
+
+## Closed and open
+
+Closed:
+- Specification, interface and review table (`doc/`), bit-exact reference
+  model and generated test cases (`model/`, `tests/cases/`).
+- Full RTL at full size; the self-checking bench passes all eleven runs under
+  `signoff`, and coverage and mutants pass their bars.
+- Constraints for `func` and `shift`; synthesis, floorplan, scan insertion and
+  placement scripts; the floorplan check.
+
+Open:
+- `core_clk` setup at placement misses by 81.8 ps on the `det_tready` load
+  enable.
+- Clock trees, routing, GDS, the whole `signoff` run in both modes, and the
+  own measurements on the routed database (tree skew and insertion, Gray-bus
+  spread and delay, SLVT share, utilization, four-state reset simulation,
+  scan shift simulation).
+- The cell count is about 2.5 times the requirements' estimate at the
+  smallest accepted `LAGS`.
+
+## Using it
+
+Tools: the machine's `signoff` command (required: it is the project's
+sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator,
+KLayout and Python 3 with NumPy.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: model self-test, bench, coverage and mutants under `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check |
+| `make model` | the reference model's self-test |
+| `make cases` | regenerates `tests/cases/` from the model (generated files) |
+| `make bench` | `signoff run --only lock,design,bench` |
+| `make synth floorplan place` | the flow stages, each saving its database under `build/flow/lags40/` |
+| `make signoff` | the whole sign-off run |
+
+`build/` is where every stage writes; make it a link to a cache folder if you
+like. A stage reruns when its inputs' content changes.
+
+## Documents
+
+- *Marten-CORR specification* (`doc/plan.rst`)
+- *Marten-CORR interface* (`doc/interface.rst`)
+- *Marten-CORR integration notes* (`doc/integration.rst`)
+- *Marten-CORR design review* (`doc/design_review.rst`)
+- Run records (`runs/`)
