@@ -30,3 +30,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; test_mode only enables the clock gates in shift"
+
+# Scan ports in func: no function, a fifth of their chain's period each way
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.166]
+output_ns = [0.0, 0.166]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
