@@ -1,0 +1,22 @@
+// Plain 256 x 32 single-port SRAM for the reset simulation: read-first, write replaces the word
+module fakeram7_256x32 (
+    output reg  [31:0] rd_out,
+    input  wire [7:0]  addr_in,
+    input  wire        we_in,
+    input  wire [31:0] wd_in,
+    input  wire        clk,
+    input  wire        ce_in
+);
+
+    reg [31:0] mem [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule
