@@ -56,7 +56,7 @@ argument.
      - With ``det_tready`` low for two dwells, dwell d+1's summary has no slot.
      - medium
      - One pending summary register outside the FIFO merges later summaries.
-     - ``backpressure``
+     - ``backpressure`` (dense case, ready low for two dwells and part of a search: drops, a pending and a merged summary)
    * - R9
      - Port budgets counted from the clock port leave 408 ps for insertion, clock-to-output and the output buffer on the east outputs.
      - high
@@ -96,7 +96,7 @@ argument.
      - After ``core_rst_n`` a strobe 10 cycles later starts reading with the reset value of ``RELEASE_DELAY``, shifting range bin zero by 50 cm.
      - high
      - Strobes are ignored until the register image is applied; a ``RELEASE_DELAY`` change restarts the schedule at the next strobe.
-     - ``resets`` (each reset with a non-default ``RELEASE_DELAY``; ``LANE_LATENCY`` = ``RELEASE_DELAY`` + 13)
+     - ``resets`` (``RELEASE_DELAY`` 20 against a reset value of 18, strobes running from the end of each core reset; ``LANE_LATENCY`` must read 33 after every reset)
    * - S3
      - A merged summary carries only the newest dwell's code phase, so detections of an older dwell already delivered cannot be ranged.
      - high

@@ -1034,6 +1034,10 @@ module marten_corr_tb;
         highest = -1;
         full_reset();
         wait_link();
+
+        // A calibrated RELEASE_DELAY that differs from its reset value; the image
+        // resent after each core reset must bring it back before any strobe counts
+        reg_write(A_RELEASE_DELAY, 20);
         for (int reset = 0; reset < 20; reset++) begin
             // Core and lanes in reset while the lane clocks take new phases
             strobe_on = 1'b0;
@@ -1049,16 +1053,17 @@ module marten_corr_tb;
             end
             wait_ps(rand_range(0, 5000));
             core_rst_n = 1'b1;
+
+            // Strobes run from the end of the reset, ahead of the register image
+            start_strobes(next_grid(core_cycle + 16));
             wait_link();
             reg_expect(A_STATUS, 32'h40F, 32'h0, "no lane usable before the schedule starts");
 
             shift = rand_range(0, 7);
-            reg_write(A_RELEASE_DELAY, 18);
             reg_write(A_SHIFT, shift);
             reg_expect(A_SHIFT, 32'h7, shift, "SHIFT after core reset");
-            reg_expect(A_RELEASE_DELAY, 32'h3F, 18, "RELEASE_DELAY after core reset");
-            start_strobes(next_grid(core_cycle + 64));
-            wait_until_cycle(strobe_e0 + PERIOD + 18 + 13 + 40);
+            reg_expect(A_RELEASE_DELAY, 32'h3F, 20, "RELEASE_DELAY after core reset");
+            wait_until_cycle(strobe_e0 + PERIOD + 20 + 13 + 40);
             reg_read(A_LANE_LATENCY, latency);
             reg_expect(A_STATUS, 32'h60F, 32'h60F, "lanes usable after core reset");
             reg_expect(A_LATE_WORDS, 32'hFFFF, 0, "LATE_WORDS after core reset");
@@ -1070,8 +1075,8 @@ module marten_corr_tb;
             pin_cycles = real'(latest_pin - edge_ps(strobe_e0)) / core_period_ps;
             if (pin_cycles < 0.0 || pin_cycles >= 4.0)
                 fail($sformatf("latest lane's marked word at %0.2f cycles after E0, outside the window", pin_cycles));
-            if (int'(latency[7:0]) != 31)
-                fail($sformatf("LANE_LATENCY %0d after reset %0d, expected 31 (skews %0d %0d %0d %0d)",
+            if (int'(latency[7:0]) != 33)
+                fail($sformatf("LANE_LATENCY %0d after reset %0d, expected 33 (skews %0d %0d %0d %0d)",
                                latency[7:0], reset, lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3]));
             if (real'(latency[7:0]) - pin_cycles > worst)
                 worst = real'(latency[7:0]) - pin_cycles;

@@ -26,7 +26,7 @@ Figures come from commit `FIGURES_COMMIT` unless a row names another run.
 |---|---|---|---|
 | Throughput | 1.0 sample per cycle per polarization | 1.000 | bench `workload` (`bench_samples_per_cycle`) |
 | Report latency | within one dwell, 32,768 cycles | 3,715 cycles | bench `workload` |
-| Lane latency, latest pin to lag zero | at most 40 cycles | 30.93 cycles | bench `resets`, 20 resets |
+| Lane latency, latest pin to lag zero | at most 40 cycles | 32.93 cycles (RELEASE_DELAY 20) | bench `resets`, 20 resets |
 | Lane latency spread over 20 resets | 0 | 0 | bench `resets` |
 | Setup at SS, `core_clk` | 0 ps | -81.8 ps placed, estimated wiring | `runs/place_l40_run2.rst` |
 | Setup at SS, lane clocks and `hclk` | 0 ps | +56.7 ps, +317 ps placed | `runs/place_l40_run2.rst` |
