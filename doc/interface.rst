@@ -144,7 +144,7 @@ Register map
      - ``RELEASE_DELAY``
      - RW, core write
      - 18
-     - [5:0] core cycles from the strobe to the first buffer read, less one; a change restarts the read schedule at the next strobe
+     - [5:0] core cycles from the strobe to the first buffer read, less one; a change restarts the read schedule at the next strobe. Values below 14 make the latest lane late (0 acts as 1)
    * - 0x018
      - ``CODE_STEP``
      - RW, core write

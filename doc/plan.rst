@@ -199,7 +199,9 @@ registers are taken from the staged configuration when they are used.
 Track control writes the next setting (P and F). The next setting is latched
 256 samples before each dwell start (n mod 32768 = 32,512), and the latched
 value is applied at that dwell start. At a restart the latch takes the
-restart values at once.
+restart values three cycles after E0, which track control has set within
+two cycles of the restart, so that the code generator can fetch the first
+words before sample 0.
 
 NCO and derotators
 ------------------
