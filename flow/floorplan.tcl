@@ -185,7 +185,7 @@ foreach inst [concat $lane_macros $code_macros $buffer_macros] {
     set box [$inst getBBox]
     odb::dbBlockage_create $block \
         [expr {max([$core xMin], [$box xMin] - 2 * $dbu)}] [expr {max([$core yMin], [$box yMin] - 2 * $dbu)}] \
-        [expr {min([$core xMax], [$box xMax] + 2 * $dbu)}] [expr {min([$core yMax], [$box yMax] + 2 * $dbu)}]]
+        [expr {min([$core xMax], [$box xMax] + 2 * $dbu)}] [expr {min([$core yMax], [$box yMax] + 2 * $dbu)}]
 }
 
 report_stage floorplan

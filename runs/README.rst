@@ -40,3 +40,11 @@ estimated wiring. Hold is at FF. Area is standard-cell area without macros.
      -
      -
      - 23,666
+   * - ``place_l40_run3``
+     - placement
+     - +18.5
+     - 0
+     - not run
+     -
+     -
+     - 23,692

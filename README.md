@@ -13,7 +13,7 @@ AXI4-Stream port; registers and the code memory are on AHB-Lite.
 The block is flat, in ASAP7, with a 1.2 GHz core clock, 13 SRAM macros and
 about 124,000 cells at `LAGS` = 40.
 
-![Placed layout, flip-flops coloured by unit](runs/place_l40_run2.png)
+![Placed layout, flip-flops coloured by unit](runs/place_l40_run3.png)
 
 **Status: not signed off.** The design is placed; clock trees, routing and
 the whole sign-off run are open (see below).
@@ -28,9 +28,9 @@ Figures come from commit `FIGURES_COMMIT` unless a row names another run.
 | Report latency | within one dwell, 32,768 cycles | 3,715 cycles | bench `workload` |
 | Lane latency, latest pin to lag zero | at most 40 cycles | 32.93 cycles (RELEASE_DELAY 20) | bench `resets`, 20 resets |
 | Lane latency spread over 20 resets | 0 | 0 | bench `resets` |
-| Setup at SS, `core_clk` | 0 ps | -81.8 ps placed, estimated wiring | `runs/place_l40_run2.rst` |
-| Setup at SS, lane clocks and `hclk` | 0 ps | +56.7 ps, +317 ps placed | `runs/place_l40_run2.rst` |
-| Utilization at the start | 50% | 49.6% | `runs/place_l40_run2.rst` |
+| Setup at SS, `core_clk` | 0 ps | +18.5 ps placed, estimated wiring | `runs/place_l40_run3.rst` |
+| Setup at SS, lane clocks and `hclk` | 0 ps | +33.6 ps, +297.9 ps placed | `runs/place_l40_run3.rst` |
+| Utilization at the start | 50% | 49.6% | `runs/place_l40_run2.rst`, `tools/utilization.tcl` |
 | SLVT share | at most 28% | 13.8% of cells at synthesis | `runs/synth_sizing.rst` |
 | Cells | about 50,000 (estimate) | 124,053 at `LAGS` = 40 | `runs/synth_sizing.rst` |
 | Tree skew and insertion | 80 ps, 350 ps | not yet built | |
@@ -51,8 +51,6 @@ Closed:
   placement scripts; the floorplan check.
 
 Open:
-- `core_clk` setup at placement misses by 81.8 ps on the `det_tready` load
-  enable.
 - Clock trees, routing, GDS, the whole `signoff` run in both modes, and the
   own measurements on the routed database (tree skew and insertion, Gray-bus
   spread and delay, SLVT share, utilization, four-state reset simulation,
