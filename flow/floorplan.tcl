@@ -99,7 +99,8 @@ if {$west_pair_x < $buffer_band} {
 }
 foreach inst $buffer_macros slot {0 1 2 3 0 1 2 3} row {north north north north south south south south} {
     set x [expr {($slot < 2 ? $west_pair_x : $east_pair_x) + ($slot % 2) * 16.72}]
-    set y [expr {$row eq "north" ? $core_top - 42.0 : $core_bottom}]
+    # place_macro rounds to a 48 nm grid, so the north row starts one step lower to stay inside the core
+    set y [expr {$row eq "north" ? $core_top - 42.0 - 0.048 : $core_bottom}]
     place_at $inst $x $y [expr {$slot % 2 ? "MY" : "R0"}]
 }
 
