@@ -31,10 +31,10 @@ Figures come from commit `FIGURES_COMMIT` unless a row names another run.
 | Setup at SS, `core_clk` | 0 ps | +18.5 ps placed, estimated wiring | `runs/place_l40_run3.rst` |
 | Setup at SS, lane clocks and `hclk` | 0 ps | +33.6 ps, +297.9 ps placed | `runs/place_l40_run3.rst` |
 | Utilization at the start | 50% | 49.6% | `runs/place_l40_run2.rst`, `tools/utilization.tcl` |
-| SLVT share | at most 28% | 13.8% of cells at synthesis | `runs/synth_sizing.rst` |
+| SLVT share | at most 28% | 8.1% of placed cells (13.8% at synthesis) | `tools/slvt_share.tcl` on the run-2 placement |
 | Cells | about 50,000 (estimate) | 124,053 at `LAGS` = 40 | `runs/synth_sizing.rst` |
-| Tree skew and insertion | 80 ps, 350 ps | not yet built | |
-| Gray-bus spread and delay | 150 ps, 700 ps | not yet measured on a routed database | |
+| Tree skew and insertion | 80 ps, 350 ps | not met in a trial tree: `core_clk` 381 ps mean, 460 ps max, 128 ps skew; lane trees and `hclk` 88 to 117 ps, skew 4 to 30 ps | `tools/clock_trees.tcl` on a trial tree |
+| Gray-bus spread and delay | 150 ps, 700 ps | write pointers at most 20 ps and 205 ps on a placed database with ideal clocks; routed figures open | `tools/gray_buses.tcl` |
 | Static IR drop | 2% | not yet run | |
 | Coverage | 90% of lines and branches | 98.96% lines, 97.86% branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants` |
@@ -43,20 +43,36 @@ Figures come from commit `FIGURES_COMMIT` unless a row names another run.
 ## Closed and open
 
 Closed:
-- Specification, interface and review table (`doc/`), bit-exact reference
-  model and generated test cases (`model/`, `tests/cases/`).
-- Full RTL at full size; the self-checking bench passes all eleven runs under
-  `signoff`, and coverage and mutants pass their bars.
-- Constraints for `func` and `shift`; synthesis, floorplan, scan insertion and
-  placement scripts; the floorplan check.
+- Specification, interface, integration notes and review table (`doc/`),
+  bit-exact reference model and generated test cases (`model/`,
+  `tests/cases/`).
+- Full RTL at full size (`LAGS` = 40). The self-checking bench passes all
+  eleven runs under `signoff`; coverage (98.96% lines, 97.86% branches) and
+  mutants (27 of 30, 16 of 20 in control logic) pass their bars; `size`
+  passes (126,450 synthesized cells).
+- Constraints for `func` and `shift`; synthesis, floorplan, scan insertion
+  and placement scripts. The placed design meets setup at SS on every clock
+  with estimated wiring, and `signoff --early` on it passes lock, placement,
+  constrained, exceptions and sdc. The floorplan check passes but for the
+  north SRAM row, fixed after that run.
+- Own checks that pass: the four-state reset simulation (no control output
+  unknown after reset), the scan shift simulation (all 16 chains), SLVT share
+  and utilization.
 
 Open:
-- Clock trees, routing, GDS, the whole `signoff` run in both modes, and the
-  own measurements on the routed database (tree skew and insertion, Gray-bus
-  spread and delay, SLVT share, utilization, four-state reset simulation,
-  scan shift simulation).
+- Clock trees, routing and GDS: the stages are written (`flow/cts.tcl`,
+  `route.tcl`, `final.tcl`, `views.tcl`) but have not completed on the full
+  design. A trial `core_clk` tree missed its insertion and skew limits.
+- The whole `signoff` run in both modes, and the own measurements on a routed
+  database (tree skew and insertion, Gray-bus spread and delay). The
+  read-pointer Gray buses were measured only on a placed database.
+- Hold has not been repaired or measured.
+- RTL freeze is not declared.
 - The cell count is about 2.5 times the requirements' estimate at the
   smallest accepted `LAGS`.
+- Three mutants survive: a hold-path bit of the peak-search power row, the
+  FFT's Y write term, and the divider's zero-divisor test, which only a dwell
+  with both Doppler neighbours exactly 0 could show.
 
 ## Using it
 
