@@ -1,4 +1,4 @@
-# Synthesis, floorplan and placement of marten_corr
+# Synthesis, floorplan, placement, clock trees, routing and final views of marten_corr
 #
 # Each stage reruns when the content of its inputs changes: a stage's .sum file holds a checksum of its
 # inputs and is rewritten only when that checksum differs, so file dates alone never start a stage.
@@ -25,6 +25,14 @@ RTL_FILES      = $(sort $(wildcard $(RTL_DIR)/*.v))
 SYNTH_INPUTS   = $(RTL_FILES) $(FLOW_DIR)/config.mk $(SDC)
 FLOOR_INPUTS   = $(STAGE_DIR)/synth.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(SDC)
 PLACE_INPUTS   = $(STAGE_DIR)/floorplan.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(SDC)
+CTS_INPUTS     = $(STAGE_DIR)/place.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan.tcl $(SDC)
+ROUTE_INPUTS   = $(STAGE_DIR)/cts.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl $(SDC)
+FINAL_INPUTS   = $(STAGE_DIR)/route.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(SDC)
+VIEWS_INPUTS   = $(STAGE_DIR)/final.sum $(FLOW_DIR)/views.tcl $(SDC)
+
+# Stream-out: the platform's cells in all three Vt flavours; the SRAMs have no layout
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
+CELL_GDS       = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # checksum of the named files and words, rewritten only on a change
 define content_sum
@@ -33,10 +41,14 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-.PHONY: synth floorplan place check-floorplan FORCE
+.PHONY: synth floorplan place cts route final views check-floorplan FORCE
 synth: $(STAGE_DIR)/1_synth.odb
 floorplan: $(STAGE_DIR)/2_floorplan.odb
 place: $(STAGE_DIR)/3_place.odb
+cts: $(STAGE_DIR)/4_cts.odb
+route: $(STAGE_DIR)/5_route.odb
+final: $(STAGE_DIR)/6_final.gds
+views: $(STAGE_DIR)/marten_corr_slow.lib $(STAGE_DIR)/marten_corr_fast.lib
 
 $(STAGE_DIR)/synth.sum: FORCE
 	$(call content_sum,$(SYNTH_INPUTS),LAGS=$(LAGS) $(SYNTH_DONT_USE))
@@ -46,6 +58,18 @@ $(STAGE_DIR)/floorplan.sum: $(STAGE_DIR)/synth.sum FORCE
 
 $(STAGE_DIR)/place.sum: $(STAGE_DIR)/floorplan.sum FORCE
 	$(call content_sum,$(PLACE_INPUTS))
+
+$(STAGE_DIR)/cts.sum: $(STAGE_DIR)/place.sum FORCE
+	$(call content_sum,$(CTS_INPUTS))
+
+$(STAGE_DIR)/route.sum: $(STAGE_DIR)/cts.sum FORCE
+	$(call content_sum,$(ROUTE_INPUTS))
+
+$(STAGE_DIR)/final.sum: $(STAGE_DIR)/route.sum FORCE
+	$(call content_sum,$(FINAL_INPUTS))
+
+$(STAGE_DIR)/views.sum: $(STAGE_DIR)/final.sum FORCE
+	$(call content_sum,$(VIEWS_INPUTS))
 
 # Synthesis
 $(STAGE_DIR)/1_synth.odb: $(STAGE_DIR)/synth.sum
@@ -67,6 +91,28 @@ $(STAGE_DIR)/2_floorplan.odb: $(STAGE_DIR)/floorplan.sum | $(STAGE_DIR)/1_synth.
 $(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/place.sum | $(STAGE_DIR)/2_floorplan.odb
 	/usr/bin/time -f "place %e s %M kB" -o $(STAGE_DIR)/logs/place.time \
 	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/place.log $(FLOW_DIR)/place.tcl > /dev/null
+
+# Clock trees, timing repair against them, and legal placement
+$(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/cts.sum | $(STAGE_DIR)/3_place.odb
+	/usr/bin/time -f "cts %e s %M kB" -o $(STAGE_DIR)/logs/cts.time \
+	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/cts.log $(FLOW_DIR)/cts.tcl > /dev/null
+
+# Global route with repair, detailed route and fill
+$(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/route.sum | $(STAGE_DIR)/4_cts.odb
+	/usr/bin/time -f "route %e s %M kB" -o $(STAGE_DIR)/logs/route.time \
+	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/route.log $(FLOW_DIR)/route.tcl > /dev/null
+
+# Final database, DEF, netlist, SPEF and abstract, then the GDS merged with the cells' layouts
+$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/final.sum | $(STAGE_DIR)/5_route.odb
+	/usr/bin/time -f "final %e s %M kB" -o $(STAGE_DIR)/logs/final.time \
+	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final.log $(FLOW_DIR)/final.tcl > /dev/null
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=marten_corr -rd in_def=$(STAGE_DIR)/6_final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(STAGE_DIR)/klayout.lyt \
+	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(STAGE_DIR)/logs/gds.log 2>&1
+
+# Timing views, one session a corner, so that neither corner's arcs leak into the other
+$(STAGE_DIR)/marten_corr_%.lib: $(STAGE_DIR)/views.sum | $(STAGE_DIR)/6_final.gds
+	VIEW_CORNER=$* $(OPENROAD_RUN) -log $(STAGE_DIR)/logs/views_$*.log $(FLOW_DIR)/views.tcl > /dev/null
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(STAGE_DIR)/3_place.odb

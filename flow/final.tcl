@@ -1,0 +1,47 @@
+# Final views of marten_corr: database, DEF, netlist, parasitics and the stream-out set-up
+
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+load_stage $stage_dir/5_route.odb
+
+# M8 carries the supply straps and has no resistance in the platform's set-up
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# Database and DEF first, since extraction drops the router's patches
+write_db $stage_dir/6_final.odb
+write_def $stage_dir/6_final.def
+write_verilog $stage_dir/6_final.v
+write_abstract_lef -bloat_occupied_layers $stage_dir/marten_corr.lef
+
+# Extracted timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/6_final.spef
+report_stage final
+report_clock_latency -scenes slow -digits 1
+report_clock_latency -scenes fast -digits 1
+report_clock_skew -setup -scenes slow -digits 1
+report_clock_skew -hold -scenes fast -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/reports/final_electrical.rpt
+report_cell_usage
+
+# KLayout technology with every LEF by absolute path, so that the DEF streams with its vias
+set source [open $platform_dir/KLayout/asap7.lyt]
+set technology [read $source]
+close $source
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach vt {L R SL} {
+    lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    lappend lef_files $platform_dir/lef/$master.lef
+}
+set lef_entries ""
+foreach lef $lef_files {
+    append lef_entries "<lef-files>$lef</lef-files>"
+}
+regsub -all {<lef-files>[^<]*</lef-files>} $technology "" technology
+regsub {</lefdef>} $technology "$lef_entries</lefdef>" technology
+set target [open $stage_dir/klayout.lyt w]
+puts -nonewline $target $technology
+close $target

@@ -33,7 +33,7 @@ Figures come from commit `FIGURES_COMMIT` unless a row names another run.
 | Utilization at the start | 50% | 49.6% | `runs/place_l40_run2.rst`, `tools/utilization.tcl` |
 | SLVT share | at most 28% | 8.1% of placed cells (13.8% at synthesis) | `tools/slvt_share.tcl` on the run-2 placement |
 | Cells | about 50,000 (estimate) | 124,053 at `LAGS` = 40 | `runs/synth_sizing.rst` |
-| Tree skew and insertion | 80 ps, 350 ps | not met in a trial tree: `core_clk` 381 ps mean, 460 ps max, 128 ps skew; lane trees and `hclk` 88 to 117 ps, skew 4 to 30 ps | `tools/clock_trees.tcl` on a trial tree |
+| Tree skew and insertion | 80 ps, 350 ps | `core_clk` 326 ps mean, 373 ps max (not met), 62.7 ps skew; lane trees at most 120 ps and 20.5 ps; `hclk` 139 ps and 10.4 ps | `runs/cts_l40_run1.rst` |
 | Gray-bus spread and delay | 150 ps, 700 ps | write pointers at most 20 ps and 205 ps on a placed database with ideal clocks; routed figures open | `tools/gray_buses.tcl` |
 | Static IR drop | 2% | not yet run | |
 | Coverage | 90% of lines and branches | 98.96% lines, 97.86% branches | `signoff --only coverage` |
@@ -60,13 +60,15 @@ Closed:
   and utilization.
 
 Open:
-- Clock trees, routing and GDS: the stages are written (`flow/cts.tcl`,
-  `route.tcl`, `final.tcl`, `views.tcl`) but have not completed on the full
-  design. A trial `core_clk` tree missed its insertion and skew limits.
+- Routing and GDS: the stages are written (`flow/route.tcl`, `final.tcl`,
+  `views.tcl`); the full design has passed clock trees and global route with
+  no overflow, but detailed routing has not completed. The `core_clk` tree
+  misses its 350 ps insertion limit by 23 ps at the SRAM clock pins.
 - The whole `signoff` run in both modes, and the own measurements on a routed
   database (tree skew and insertion, Gray-bus spread and delay). The
   read-pointer Gray buses were measured only on a placed database.
-- Hold has not been repaired or measured.
+- Hold is repaired after the tree (+10.0 ps at FF at global route, estimated
+  wiring) but not measured on extracted parasitics.
 - RTL freeze is not declared.
 - The cell count is about 2.5 times the requirements' estimate at the
   smallest accepted `LAGS`.
