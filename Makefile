@@ -4,7 +4,7 @@ LAGS ?= 40
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/marten_corr.toml
 
-.PHONY: all model cases lint bench mutants early ci signoff clean
+.PHONY: all model cases lint bench mutants early ci signoff clean lags-check picture
 
 all: place
 
@@ -53,3 +53,10 @@ picture:
 	SHOT_DB=$(DB) SHOT_TXT=$(PNG).txt openroad -exit -no_init tools/layout_cells.tcl
 	klayout -zz -r tools/layout_picture.py -rd txt=$(PNG).txt -rd png=$(PNG)
 	rm -f $(PNG).txt $(PNG).oas
+
+# Elaboration stops on a LAGS outside 40 to 64 in steps of 4: 58 must fail, 40 must pass
+CELL_MODELS := tests/cases/reset_sim/fakeram_256x64.v tests/cases/reset_sim/fakeram7_256x32.v tests/cases/reset_sim/ICGx1_ASAP7_75t_R.v
+lags-check:
+	! yosys -q -p "read_verilog -sv $$($(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))") rtl/models/fakeregfile_32x46.v $(CELL_MODELS); chparam -set LAGS 58 marten_corr; hierarchy -check -top marten_corr" > /dev/null 2>&1
+	yosys -q -p "read_verilog -sv $$($(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))") rtl/models/fakeregfile_32x46.v $(CELL_MODELS); chparam -set LAGS 40 marten_corr; hierarchy -check -top marten_corr" > /dev/null
+	@echo "lags-check: 58 refused, 40 elaborated"
