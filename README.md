@@ -20,7 +20,12 @@ the whole sign-off run are open (see below).
 
 ## Targets and results
 
-Figures come from commit `FIGURES_COMMIT` unless a row names another run.
+Function figures come from `signoff` runs on commit `798f0e2` (coverage,
+mutants, throughput, report latency) and `246443d` (lane latency, the bench
+as it stands). Layout figures come from the RTL and flow of commit
+`7315af9` (placement) and the stages added in `fda6566` (tree, global
+route); each row names its run record. The clean-clone run of the test
+command was made on `456984b`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
