@@ -49,7 +49,7 @@ estimated wiring. Hold is at FF. Area is standard-cell area without macros.
      -
      - 23,692
    * - ``cts_l40_run1``
-     - global route (detailed route started)
+     - global route (detailed route stopped)
      - +10.0
      - 0
      - +10.0

@@ -56,5 +56,7 @@ clock-gate branches; that balance is the next thing to change. A trial on
 the older placement with a plain tree had reached 446 ps, so the present
 shape already took about 110 ps off.
 
-Detailed routing started from this database with no global-route overflow;
-its result is not part of this record.
+Detailed routing started from the globally routed database
+(``5_1_grt.odb``) and was stopped before it finished, so this run has no
+DRC count, routed database or GDS. ``make route`` restarts it from the
+clock-tree database.

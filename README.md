@@ -67,7 +67,7 @@ Closed:
 Open:
 - Routing and GDS: the stages are written (`flow/route.tcl`, `final.tcl`,
   `views.tcl`); the full design has passed clock trees and global route with
-  no overflow, but detailed routing has not completed. The `core_clk` tree
+  no overflow; detailed routing was stopped before it finished. The `core_clk` tree
   misses its 350 ps insertion limit by 23 ps at the SRAM clock pins.
 - The whole `signoff` run in both modes, and the own measurements on a routed
   database (tree skew and insertion, Gray-bus spread and delay). The
