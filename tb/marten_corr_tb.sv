@@ -196,7 +196,7 @@ module marten_corr_tb;
 
     assign hready = (bus_owner == 1) ? hreadyout : ((bus_owner == 2) ? (other_wait == 0) : 1'b1);
 
-    // Helpers
+    // Utility tasks
     task automatic fail(input string message);
         $display("BENCH FAIL %s (test %s, core cycle %0d, %0t)", message, test_name, core_cycle, $realtime);
         $finish;
