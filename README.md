@@ -58,8 +58,9 @@ Closed:
 - Constraints for `func` and `shift`; synthesis, floorplan, scan insertion
   and placement scripts. The placed design meets setup at SS on every clock
   with estimated wiring, and `signoff --early` on it passes lock, placement,
-  constrained, exceptions and sdc. The floorplan check passes but for the
-  north SRAM row, fixed after that run.
+  constrained, exceptions and sdc. The test command, run in a fresh clone
+  of commit `456984b`, passed end to end in 55 minutes, with the floorplan
+  check passing and `core_clk` at +31.6 ps at placement.
 - Own checks that pass: the four-state reset simulation (no control output
   unknown after reset), the scan shift simulation (all 16 chains), SLVT share
   and utilization.
