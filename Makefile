@@ -4,7 +4,7 @@ LAGS ?= 40
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/marten_corr.toml
 
-.PHONY: all model cases lint bench mutants early ci signoff clean lags-check picture
+.PHONY: all model cases lint bench mutants early ci ci-bench ci-flow signoff clean lags-check picture
 
 all: place
 
@@ -31,22 +31,37 @@ mutants:
 include flow/flow.mk
 include tools/measure.mk
 
-# Constraints and taps on the placed database
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_place.odb --out build/signoff/early
+# Constraints and taps on the globally placed database
+early: gpl
+	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_1_gpl.odb --out build/signoff/early
 
+# The whole sign-off: every stage, the sign-off run, the own measurements and the hand-off views, each
+# run even when an earlier one fails
+SIGNOFF_JOBS ?= 13
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory measure DB=$(STAGE_DIR)/6_final.odb SPEF=$(STAGE_DIR)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
+	exit $$status
 
 clean:
 	rm -rf build/*
 
-# The test command: what CI runs on every landing
+# The test command: what CI runs on every landing. The bench, coverage and mutants (8 cores) run beside
+# the flow through global placement (6 threads), whose database then takes the early run and the floorplan check.
+CI_FLOW_THREADS ?= 6
 ci: model
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-bench ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_1_gpl.odb --out build/signoff/early
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_1_gpl
+
+ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-	$(MAKE) place
-	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_place.odb --out build/signoff/early
-	$(MAKE) check-floorplan
+
+ci-flow:
+	$(MAKE) --no-print-directory gpl FLOW_THREADS=$(CI_FLOW_THREADS)
 
 # Layout picture of a stage's database: make picture DB=build/... PNG=runs/....png
 picture:

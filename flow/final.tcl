@@ -1,4 +1,4 @@
-# Final views of marten_corr: database, DEF, netlist, parasitics and the stream-out set-up
+# Final views of marten_corr: database, DEF, netlist, abstract and the stream-out set-up
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
@@ -12,26 +12,11 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# M8 carries the supply straps and has no resistance in the platform's set-up
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-
-# Database and DEF first, since extraction drops the router's patches
+# Database, DEF, netlist and abstract
 write_db $stage_dir/6_final.odb
 write_def $stage_dir/6_final.def
 write_verilog $stage_dir/6_final.v
 write_abstract_lef -bloat_occupied_layers $stage_dir/marten_corr.lef
-
-# Extracted timing
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/6_final.spef
-report_stage final
-report_clock_latency -scenes slow -digits 1
-report_clock_latency -scenes fast -digits 1
-report_clock_skew -setup -scenes slow -digits 1
-report_clock_skew -hold -scenes fast -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/reports/final_electrical.rpt
-report_cell_usage
 
 # KLayout technology with every LEF by absolute path, so that the DEF streams with its vias
 set source [open $platform_dir/KLayout/asap7.lyt]

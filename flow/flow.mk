@@ -23,13 +23,15 @@ export PROJECT_ROOT FLOW_DIR RTL_DIR SDC STAGE_DIR LAGS FLOW_HOME
 
 RTL_FILES      = $(sort $(wildcard $(RTL_DIR)/*.v))
 SYNTH_INPUTS   = $(RTL_FILES) $(FLOW_DIR)/config.mk $(SDC)
-FLOOR_INPUTS   = $(STAGE_DIR)/synth.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(SDC)
-PLACE_INPUTS   = $(STAGE_DIR)/floorplan.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(SDC)
+FLOOR_INPUTS   = $(STAGE_DIR)/synth.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/power_grid.tcl $(FLOW_DIR)/scan.tcl $(SDC)
+GPL_INPUTS     = $(STAGE_DIR)/floorplan.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/scan.tcl $(SDC)
+PLACE_INPUTS   = $(STAGE_DIR)/gpl.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl $(SDC)
 CTS_INPUTS     = $(STAGE_DIR)/place.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan.tcl $(SDC)
 GRT_INPUTS     = $(STAGE_DIR)/cts.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route_global.tcl $(SDC)
 ROUTE_INPUTS   = $(STAGE_DIR)/grt.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl $(SDC)
 ECO_INPUTS     = $(STAGE_DIR)/route.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(SDC)
-FINAL_INPUTS   = $(STAGE_DIR)/eco.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(SDC)
+FINAL_INPUTS   = $(STAGE_DIR)/eco.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract.tcl \
+                 $(FLOW_DIR)/final_report.tcl $(SDC)
 VIEWS_INPUTS   = $(STAGE_DIR)/final.sum $(FLOW_DIR)/views.tcl $(SDC)
 
 # Stream-out: the platform's cells in all three Vt flavours; the SRAMs have no layout
@@ -43,9 +45,10 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco final views check-floorplan FORCE
+.PHONY: synth floorplan gpl place cts grt route eco final views check-floorplan FORCE
 synth: $(STAGE_DIR)/1_synth.odb
 floorplan: $(STAGE_DIR)/2_floorplan.odb
+gpl: $(STAGE_DIR)/3_1_gpl.odb
 place: $(STAGE_DIR)/3_place.odb
 cts: $(STAGE_DIR)/4_cts.odb
 grt: $(STAGE_DIR)/5_1_grt.odb
@@ -60,7 +63,10 @@ $(STAGE_DIR)/synth.sum: FORCE
 $(STAGE_DIR)/floorplan.sum: $(STAGE_DIR)/synth.sum FORCE
 	$(call content_sum,$(FLOOR_INPUTS))
 
-$(STAGE_DIR)/place.sum: $(STAGE_DIR)/floorplan.sum FORCE
+$(STAGE_DIR)/gpl.sum: $(STAGE_DIR)/floorplan.sum FORCE
+	$(call content_sum,$(GPL_INPUTS))
+
+$(STAGE_DIR)/place.sum: $(STAGE_DIR)/gpl.sum FORCE
 	$(call content_sum,$(PLACE_INPUTS))
 
 $(STAGE_DIR)/cts.sum: $(STAGE_DIR)/place.sum FORCE
@@ -97,8 +103,13 @@ $(STAGE_DIR)/2_floorplan.odb: $(STAGE_DIR)/floorplan.sum | $(STAGE_DIR)/1_synth.
 	/usr/bin/time -f "floorplan %e s %M kB" -o $(STAGE_DIR)/logs/floorplan.time \
 	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/floorplan.log $(FLOW_DIR)/floorplan.tcl > /dev/null
 
-# Global placement, scan chains, repair and detailed placement
-$(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/place.sum | $(STAGE_DIR)/2_floorplan.odb
+# Global placement in fences and scan chains
+$(STAGE_DIR)/3_1_gpl.odb: $(STAGE_DIR)/gpl.sum | $(STAGE_DIR)/2_floorplan.odb
+	/usr/bin/time -f "gpl %e s %M kB" -o $(STAGE_DIR)/logs/gpl.time \
+	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/gpl.log $(FLOW_DIR)/place_global.tcl > /dev/null
+
+# Port buffers, repair and detailed placement
+$(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/place.sum | $(STAGE_DIR)/3_1_gpl.odb
 	/usr/bin/time -f "place %e s %M kB" -o $(STAGE_DIR)/logs/place.time \
 	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/place.log $(FLOW_DIR)/place.tcl > /dev/null
 
@@ -120,14 +131,17 @@ $(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/route.sum | $(STAGE_DIR)/5_1_grt.odb
 # Engineering change on the routed database, from parasitics extracted in a session of their own
 $(STAGE_DIR)/5_eco.odb: $(STAGE_DIR)/eco.sum | $(STAGE_DIR)/5_route.odb
 	/usr/bin/time -f "extract %e s %M kB" -o $(STAGE_DIR)/logs/extract.time \
-	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/extract.log $(FLOW_DIR)/extract.tcl > /dev/null
+	EXTRACT_STAGE=5_route $(OPENROAD_RUN) -log $(STAGE_DIR)/logs/extract.log $(FLOW_DIR)/extract.tcl > /dev/null
 	/usr/bin/time -f "eco %e s %M kB" -o $(STAGE_DIR)/logs/eco.time \
 	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/eco.log $(FLOW_DIR)/eco.tcl > /dev/null
 
-# Final database, DEF, netlist, SPEF and abstract, then the GDS merged with the cells' layouts
+# Final database, DEF, netlist and abstract; its SPEF and timing report each from a session of their own;
+# then the GDS merged with the cells' layouts
 $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/final.sum | $(STAGE_DIR)/5_eco.odb
 	/usr/bin/time -f "final %e s %M kB" -o $(STAGE_DIR)/logs/final.time \
 	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final.log $(FLOW_DIR)/final.tcl > /dev/null
+	EXTRACT_STAGE=6_final $(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final_extract.log $(FLOW_DIR)/extract.tcl > /dev/null
+	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final_report.log $(FLOW_DIR)/final_report.tcl > /dev/null
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=marten_corr -rd in_def=$(STAGE_DIR)/6_final.def \
 	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(STAGE_DIR)/klayout.lyt \
 	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(STAGE_DIR)/logs/gds.log 2>&1
@@ -137,6 +151,7 @@ $(STAGE_DIR)/marten_corr_%.lib: $(STAGE_DIR)/views.sum | $(STAGE_DIR)/6_final.gd
 	VIEW_CORNER=$* $(OPENROAD_RUN) -log $(STAGE_DIR)/logs/views_$*.log $(FLOW_DIR)/views.tcl > /dev/null
 
 # Placed design against the floorplan and scan targets
-check-floorplan: $(STAGE_DIR)/3_place.odb
-	CHECK_DB=$(STAGE_DIR)/3_place.odb CHECK_CHAINS=$(STAGE_DIR)/scan_chains.txt \
+CHECK_STAGE ?= 3_place
+check-floorplan: $(STAGE_DIR)/$(CHECK_STAGE).odb
+	CHECK_DB=$(STAGE_DIR)/$(CHECK_STAGE).odb CHECK_CHAINS=$(STAGE_DIR)/scan_chains.txt \
 	    openroad -exit -no_init $(PROJECT_ROOT)/tools/check_floorplan.tcl

@@ -1,7 +1,8 @@
 # Marten-CORR targets: ASAP7, setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF
 kind = "block"
 kit = "asap7"
-cells = 100000
+# Ceiling on synthesized cells: twice the planned 125,000 at LAGS = 40
+cells = 250000
 
 [limits]
 ir_drop_pct = 2.0
@@ -10,6 +11,8 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 
 [power]
+# Added to the SRAM power that the kit's Liberty gives at the workload, so the IR analysis
+# counts more SRAM current than these figures alone
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_256x32 = 2.0
 macro_mw.fakeregfile_32x46 = 1.0
@@ -109,3 +112,16 @@ max = 40
 [[goal]]
 figure = "bench_lane_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: 2:1 and long east-west, 50% utilization of the frozen netlist
+
+[[goal]]
+figure = "die_area_um2"
+min = 47500
+max = 49500
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.95
+max = 2.05
