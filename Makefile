@@ -50,7 +50,8 @@ clean:
 	rm -rf build/*
 
 # The test command: what CI runs on every landing. The bench, coverage and mutants (8 cores) run beside
-# the flow through global placement (6 threads), whose database then takes the early run and the floorplan check.
+# the flow through global placement (6 threads, not timing-driven), whose database then takes the early
+# run and the floorplan check.
 CI_FLOW_THREADS ?= 6
 ci: model
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-bench ci-flow
@@ -61,7 +62,7 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 ci-flow:
-	$(MAKE) --no-print-directory gpl FLOW_THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) --no-print-directory gpl FLOW_THREADS=$(CI_FLOW_THREADS) GPL_TIMING_DRIVEN=0
 
 # Layout picture of a stage's database: make picture DB=build/... PNG=runs/....png
 picture:

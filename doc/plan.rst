@@ -36,6 +36,10 @@ Sizes and rates
      - ``LAGS``, 40 to 64 in steps of 4 (set at synthesis)
    * - Lane marker
      - every 256 lane words, so two per period; one coincides with the period start
+   * - Planned size
+     - about 125,000 synthesized cells at ``LAGS`` = 40 (126,450 in the first synthesis), 13 SRAM macros
+   * - Outline
+     - 50% utilization of the frozen netlist counting macros, 2:1 and long east-west (313.2 x 157.68 um)
 
 Elaboration stops on a ``LAGS`` outside 40 to 64 or not a multiple of 4,
 because the period-buffer layout below needs ``LAGS/4`` whole words per SRAM

@@ -66,7 +66,10 @@ proc clock_leaves {root} {
     return $leaves
 }
 
+# Read and single-port clock pins load their leaf with about 25 fF, so they get the strong leaf that the
+# ECO used to fit later, and hold is repaired against the final clock arrival
 set sram_leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set sram_strong_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 foreach item $macro_clocks {
     lassign $item iterm root
     lassign [$iterm getAvgXY] found x y
@@ -84,7 +87,11 @@ foreach item $macro_clocks {
         error "cts: no register leaf of $root for [[$iterm getInst] getName]"
     }
     set name "clkbuf_sram_[[$iterm getInst] getId]_[[$iterm getMTerm] getName]"
-    set buffer [odb::dbInst_create $block $sram_leaf_master $name]
+    set master $sram_strong_master
+    if {[[$iterm getMTerm] getName] eq "wclk"} {
+        set master $sram_leaf_master
+    }
+    set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$best findITerm A] getNet]

@@ -10,6 +10,7 @@ SDC          ?= $(PROJECT_ROOT)/constraints/marten_corr.sdc
 BUILD_DIR    ?= $(PROJECT_ROOT)/build
 LAGS         ?= 56
 FLOW_THREADS ?= 8
+GPL_TIMING_DRIVEN ?= 1
 FLOW_HOME    ?= /opt/orfs/flow
 
 STAGE_DIR    = $(BUILD_DIR)/flow/lags$(LAGS)
@@ -19,7 +20,7 @@ OPENROAD_RUN = openroad -exit -no_init -threads $(FLOW_THREADS)
 # The platform's own list is replaced on the command line, with DFFHQx4 added because it has no scan twin
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-export PROJECT_ROOT FLOW_DIR RTL_DIR SDC STAGE_DIR LAGS FLOW_HOME
+export PROJECT_ROOT FLOW_DIR RTL_DIR SDC STAGE_DIR LAGS FLOW_HOME GPL_TIMING_DRIVEN
 
 RTL_FILES      = $(sort $(wildcard $(RTL_DIR)/*.v))
 SYNTH_INPUTS   = $(RTL_FILES) $(FLOW_DIR)/config.mk $(SDC)
@@ -64,7 +65,7 @@ $(STAGE_DIR)/floorplan.sum: $(STAGE_DIR)/synth.sum FORCE
 	$(call content_sum,$(FLOOR_INPUTS))
 
 $(STAGE_DIR)/gpl.sum: $(STAGE_DIR)/floorplan.sum FORCE
-	$(call content_sum,$(GPL_INPUTS))
+	$(call content_sum,$(GPL_INPUTS),GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN))
 
 $(STAGE_DIR)/place.sum: $(STAGE_DIR)/gpl.sum FORCE
 	$(call content_sum,$(PLACE_INPUTS))
@@ -153,5 +154,5 @@ $(STAGE_DIR)/marten_corr_%.lib: $(STAGE_DIR)/views.sum | $(STAGE_DIR)/6_final.gd
 # Placed design against the floorplan and scan targets
 CHECK_STAGE ?= 3_place
 check-floorplan: $(STAGE_DIR)/$(CHECK_STAGE).odb
-	CHECK_DB=$(STAGE_DIR)/$(CHECK_STAGE).odb CHECK_CHAINS=$(STAGE_DIR)/scan_chains.txt \
+	CHECK_DB=$(STAGE_DIR)/$(CHECK_STAGE).odb CHECK_GLOBAL=$(if $(filter 3_1_gpl,$(CHECK_STAGE)),1,0) CHECK_CHAINS=$(STAGE_DIR)/scan_chains.txt \
 	    openroad -exit -no_init $(PROJECT_ROOT)/tools/check_floorplan.tcl

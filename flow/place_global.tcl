@@ -114,8 +114,13 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 
-# Global placement, timing-driven
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# Global placement, timing-driven. CI's placement only feeds the early checks (constraints, taps, macros,
+# supplies, floorplan rules), so it leaves out the timing-driven passes, which take half an hour here.
+set timing_driven {-timing_driven}
+if {[info exists ::env(GPL_TIMING_DRIVEN)] && !$::env(GPL_TIMING_DRIVEN)} {
+    set timing_driven {}
+}
+global_placement {*}$timing_driven -density 0.60 -pad_left 1 -pad_right 1
 foreach box $keep_outs {
     odb::dbBlockage_create $block {*}$box
 }

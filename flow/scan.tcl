@@ -84,6 +84,35 @@ proc scan_clock_root {iterm} {
     return ""
 }
 
+# The clock gate between a clock pin and its port, or "" for an ungated pin
+proc scan_clock_gate {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return ""
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || $input eq ""} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 # Serpentine order: rows of two microns, alternate direction in each row
 proc scan_serpentine {flops upward} {
     set keyed {}
@@ -157,13 +186,15 @@ proc scan_stitch {chain_file} {
         if {![llength $indices]} {
             error "scan: no chain for clock $clock"
         }
+        # Flops behind one clock gate stay together, so that a chain seldom steps between trees
         set units [scan_units $flops]
         set keyed {}
         foreach unit $units {
             lassign [[lindex $unit 0] getLocation] x y
-            lappend keyed [list $x $unit]
+            lappend keyed [list [scan_clock_gate [[lindex $unit 0] findITerm CLK]] $x $unit]
         }
-        set keyed [lsort -integer -index 0 $keyed]
+        set keyed [lsort -index 0 [lsort -integer -index 1 $keyed]]
+        set keyed [lmap item $keyed {lrange $item 1 2}]
         set count [llength $keyed]
         set stripes [llength $indices]
         for {set stripe 0} {$stripe < $stripes} {incr stripe} {

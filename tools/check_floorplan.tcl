@@ -110,23 +110,50 @@ dict for {row entries} $boxes {
     }
 }
 
-set intruders 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
+# Before legalization cells may still overlap the keep-outs: the placement blockages that legalization
+# honours must then cover them
+if {[info exists ::env(CHECK_GLOBAL)] && $::env(CHECK_GLOBAL)} {
+    set uncovered 0
     foreach keep $macro_boxes {
         lassign $keep x0 y0 x1 y1 name
-        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            if {[incr intruders] <= 5} {
-                fail "[$inst getName] inside the 2 um keep-out of $name"
+        set x0 [expr {max($x0, [$core xMin])}]
+        set y0 [expr {max($y0, [$core yMin])}]
+        set x1 [expr {min($x1, [$core xMax])}]
+        set y1 [expr {min($y1, [$core yMax])}]
+        set covered 0
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            incr uncovered
+            fail "no placement blockage covers the 2 um keep-out of $name"
+        }
+    }
+    if {!$uncovered} {
+        pass "every macro keep-out is a placement blockage (cells are checked after legalization)"
+    }
+} else {
+    set intruders 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach keep $macro_boxes {
+            lassign $keep x0 y0 x1 y1 name
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                if {[incr intruders] <= 5} {
+                    fail "[$inst getName] inside the 2 um keep-out of $name"
+                }
             }
         }
     }
-}
-if {!$intruders} {
-    pass "no cell in a macro keep-out"
+    if {!$intruders} {
+        pass "no cell in a macro keep-out"
+    }
 }
 
 # Pins by edge

@@ -1,5 +1,5 @@
-# Clock-tree insertion and skew at SS for every functional clock
-#   MEASURE_DB=<odb> [MEASURE_SPEF=<spef>] openroad -exit -no_init tools/clock_trees.tcl
+# Clock-tree insertion and skew of every functional clock at one corner
+#   MEASURE_DB=<odb> [MEASURE_SPEF=<spef>] [MEASURE_CORNER=ss|ff] openroad -exit -no_init tools/clock_trees.tcl
 
 source [file join [file dirname [file normalize [info script]]] measure_setup.tcl]
 
@@ -8,8 +8,10 @@ set skew_limit 80.0
 set insertion_limit 350.0
 
 measure_run "clock trees" {
-    measure_load_slow [measure_database]
+    set corner [measure_corner]
+    measure_load_corner [measure_database] $corner
 }
+puts "corner: $corner"
 set block [ord::get_db_block]
 
 # A built tree drives its sinks through buffers, never straight from the port
@@ -46,7 +48,23 @@ measure_run "parasitics" {
 }
 puts "parasitics: $parasitics"
 
-# Sinks: register clock pins and SRAM clock pins, arrival from the clock port
+# Sinks: register clock pins and SRAM clock pins, late arrival from the clock port
+proc late_arrivals {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || abs($arrival) > 1e6} {
+            error "no arrival at [get_full_name $pin]"
+        }
+        lappend arrivals $arrival
+    }
+    return [lsort -real $arrivals]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -57,40 +75,49 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set macro_names [lmap pin $macro_pins {get_full_name $pin}]
 
 foreach clock $built {
     measure_run "clock $clock" {
-        set sinks [all_registers -clock $clock -clock_pins]
-        set names [lmap pin $sinks {get_full_name $pin}]
+        set registers {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[get_full_name $pin] ni $macro_names} {
+                lappend registers $pin
+            }
+        }
+        set srams {}
         foreach pin $macro_pins {
             set clocks [lmap item [get_property $pin clocks] {get_property $item name}]
-            if {$clock in $clocks && [get_full_name $pin] ni $names} {
-                lappend sinks $pin
+            if {$clock in $clocks} {
+                lappend srams $pin
             }
         }
-        set arrivals {}
-        foreach pin $sinks {
-            set arrival [get_property $pin arrival_max_rise]
-            if {$arrival eq "" || $arrival eq "INF" || abs($arrival) > 1e6} {
-                error "no arrival at [get_full_name $pin]"
-            }
-            lappend arrivals $arrival
+        if {![llength $registers]} {
+            error "no registers"
         }
-        if {![llength $arrivals]} {
-            error "no sinks"
-        }
+        set register_arrivals [late_arrivals $registers]
+        set sram_arrivals [late_arrivals $srams]
     }
-    set arrivals [lsort -real $arrivals]
-    set earliest [lindex $arrivals 0]
+
+    # Skew and insertion over every sink, SRAMs included
+    set arrivals [lsort -real [concat $register_arrivals $sram_arrivals]]
     set latest [lindex $arrivals end]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set skew [expr {$latest - $earliest}]
-    set line [format "%s: %d sinks, insertion mean %.1f max %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" \
-        $clock [llength $arrivals] $mean $latest $insertion_limit $skew $skew_limit]
-    if {$latest <= $insertion_limit && $skew <= $skew_limit} {
-        measure_pass $line
+    set skew [expr {$latest - [lindex $arrivals 0]}]
+    set line [format "%s %s: %d sinks, insertion mean %.1f max %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" \
+        $clock [string toupper $corner] [llength $arrivals] [mean $arrivals] $latest $insertion_limit \
+        $skew $skew_limit]
+    set detail [format "registers %d, mean %.1f max %.1f ps" [llength $register_arrivals] \
+        [mean $register_arrivals] [lindex $register_arrivals end]]
+    if {[llength $sram_arrivals]} {
+        append detail [format "; SRAM clock pins %d, mean %.1f max %.1f ps" [llength $sram_arrivals] \
+            [mean $sram_arrivals] [lindex $sram_arrivals end]]
     } else {
-        measure_fail $line
+        append detail "; SRAM clock pins 0"
+    }
+    if {$latest <= $insertion_limit && $skew <= $skew_limit} {
+        measure_pass "$line; $detail"
+    } else {
+        measure_fail "$line; $detail"
     }
 }
 

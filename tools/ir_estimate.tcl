@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     }
 }
 utl::report "ir_estimate: $matched of [dict size $powers] instance powers matched"
-if {$matched < 0.9 * [dict size $powers]} {
+if {[dict size $powers] == 0 || $matched < 0.9 * [dict size $powers]} {
     error "ir_estimate: too few instance powers matched"
 }
 

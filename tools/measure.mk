@@ -1,6 +1,7 @@
 # Targets that the sign-off command does not measure: clock trees, Gray buses, SLVT share, utilization,
 # the reset simulation and the scan shift simulation
 #   make measure DB=build/flow/lags40/6_final.odb [SPEF=...] [CHAINS=...] [NETLIST=...]
+# Clock trees are measured at SS and FF, and judged against the same limits at both
 
 MEASURE_ROOT     ?= $(abspath .)
 DB               ?= $(MEASURE_ROOT)/build/flow/lags40/6_final.odb
@@ -22,7 +23,7 @@ define measure_timed
 	exit $$status
 endef
 
-.PHONY: measure measure-trees measure-gray measure-slvt measure-util reset-sim scan-sim
+.PHONY: measure measure-trees measure-gray measure-slvt measure-util reset-sim scan-sim pin-map
 
 # Every check runs, and any failure fails the whole
 MEASURE_TARGETS = measure-trees measure-gray measure-slvt measure-util reset-sim scan-sim
@@ -34,8 +35,9 @@ measure:
 	done; \
 	if [ -n "$$failed" ]; then echo "measure: failed:$$failed"; exit 1; fi
 
+# Both corners, one session each; every session has its own time-out
 measure-trees:
-	$(call measure_timed,env MEASURE_DB=$(DB) MEASURE_SPEF=$(SPEF) $(MEASURE_OPENROAD) $(MEASURE_ROOT)/tools/clock_trees.tcl)
+	env MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_TIMEOUT=$(MEASURE_TIMEOUT) $(MEASURE_ROOT)/tools/clock_insertion $(DB) "$(SPEF)"
 
 measure-gray:
 	$(call measure_timed,env MEASURE_DB=$(DB) MEASURE_SPEF=$(SPEF) $(MEASURE_OPENROAD) $(MEASURE_ROOT)/tools/gray_buses.tcl)
@@ -52,3 +54,7 @@ reset-sim:
 
 scan-sim:
 	$(call measure_timed,env SCAN_NETLIST=$(NETLIST) $(MEASURE_ROOT)/tools/scan_sim $(DB) $(CHAINS))
+
+# Pins by edge, supply pins, grid layers and macros, for the integration notes
+pin-map:
+	$(call measure_timed,env MEASURE_DB=$(DB) $(MEASURE_OPENROAD) $(MEASURE_ROOT)/tools/pin_map.tcl)

@@ -1,4 +1,4 @@
-# Slow-corner timing set-up and result lines for the measurement scripts
+# Corner set-up and result lines for the measurement scripts
 
 set project_root [file dirname [file dirname [file normalize [info script]]]]
 set measure_passed 0
@@ -45,18 +45,21 @@ proc measure_database {} {
     return $database
 }
 
-# Slow corner only: SS Liberty of every Vt and the SRAMs' own views
-proc measure_load_slow {database} {
+# One corner a session: with both loaded, clock latency mixes them
+proc measure_load_corner {database corner} {
     global project_root
+    set process [dict get {ss SS ff FF} $corner]
     set platform_dir $::env(FLOW_HOME)/platforms/asap7
     set library_dir $platform_dir/lib/NLDM
     foreach vt {LVT RVT SLVT} {
-        read_liberty $library_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $library_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-        read_liberty $library_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $library_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        read_liberty $library_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty $library_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+        read_liberty $library_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty $library_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
     }
+
+    # The SRAMs have a typical view only, read at both corners
     foreach master {fakeregfile_32x46 fakeram7_256x32 fakeram_256x64} {
         read_liberty $library_dir/$master.lib
     }
@@ -68,6 +71,22 @@ proc measure_load_slow {database} {
     }
     set ::clock_tree_built 1
     read_sdc $project_root/constraints/marten_corr.sdc
+}
+
+proc measure_load_slow {database} {
+    measure_load_corner $database ss
+}
+
+# Corner from MEASURE_CORNER (ss or ff), SS when unset
+proc measure_corner {} {
+    set corner ss
+    if {[info exists ::env(MEASURE_CORNER)] && $::env(MEASURE_CORNER) ne ""} {
+        set corner [string tolower $::env(MEASURE_CORNER)]
+    }
+    if {$corner ni {ss ff}} {
+        error "unknown corner $corner (ss or ff)"
+    }
+    return $corner
 }
 
 # Extracted SPEF when given, else an estimate from placement
