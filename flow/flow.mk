@@ -132,7 +132,7 @@ $(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/route.sum | $(STAGE_DIR)/5_1_grt.odb
 # Engineering change on the routed database, from parasitics extracted in a session of their own
 $(STAGE_DIR)/5_eco.odb: $(STAGE_DIR)/eco.sum | $(STAGE_DIR)/5_route.odb
 	/usr/bin/time -f "extract %e s %M kB" -o $(STAGE_DIR)/logs/extract.time \
-	EXTRACT_STAGE=5_route $(OPENROAD_RUN) -log $(STAGE_DIR)/logs/extract.log $(FLOW_DIR)/extract.tcl > /dev/null
+	env EXTRACT_STAGE=5_route $(OPENROAD_RUN) -log $(STAGE_DIR)/logs/extract.log $(FLOW_DIR)/extract.tcl > /dev/null
 	/usr/bin/time -f "eco %e s %M kB" -o $(STAGE_DIR)/logs/eco.time \
 	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/eco.log $(FLOW_DIR)/eco.tcl > /dev/null
 
@@ -141,7 +141,7 @@ $(STAGE_DIR)/5_eco.odb: $(STAGE_DIR)/eco.sum | $(STAGE_DIR)/5_route.odb
 $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/final.sum | $(STAGE_DIR)/5_eco.odb
 	/usr/bin/time -f "final %e s %M kB" -o $(STAGE_DIR)/logs/final.time \
 	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final.log $(FLOW_DIR)/final.tcl > /dev/null
-	EXTRACT_STAGE=6_final $(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final_extract.log $(FLOW_DIR)/extract.tcl > /dev/null
+	env EXTRACT_STAGE=6_final $(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final_extract.log $(FLOW_DIR)/extract.tcl > /dev/null
 	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final_report.log $(FLOW_DIR)/final_report.tcl > /dev/null
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=marten_corr -rd in_def=$(STAGE_DIR)/6_final.def \
 	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(STAGE_DIR)/klayout.lyt \
