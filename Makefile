@@ -30,6 +30,7 @@ mutants:
 
 include flow/flow.mk
 include tools/measure.mk
+include tools/handoff.mk
 
 # Constraints and taps on the globally placed database
 early: gpl
@@ -42,7 +43,7 @@ signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory measure DB=$(STAGE_DIR)/6_final.odb SPEF=$(STAGE_DIR)/6_final.spef || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
 

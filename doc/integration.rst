@@ -1,111 +1,460 @@
 Marten-CORR integration notes
 =============================
 
-Marten-CORR is one flat block, ``marten_corr``, laid out in ASAP7 with
-``LAGS`` = 40. This note gives what the chip integration team needs around
-it: outline, pins, clocks, supplies, constraints and the delivered views.
-Functions and registers are in *Marten-CORR specification* and
-*Marten-CORR interface*.
+Marten-CORR is delivered to the chip as one flat hard macro, ``marten_corr``,
+laid out in ASAP7 with ``LAGS`` = 40. It takes four converter lanes on the
+west edge, each on its own recovered clock, the period strobe and AHB-Lite on
+the north edge, and sends detections out on the east edge. What is seen at
+the ports and registers is specified in *Marten-CORR interface*, and the
+behaviour behind them in *Marten-CORR specification*.
 
-Outline and floorplan
----------------------
+Unless a section names another run, every figure below comes from the second
+full pass, built with the flow of commit ``2e669f4``: the routed database
+``build/flow/lags40/6_final.odb`` with its extracted ``6_final.spef``, and the
+sign-off run made on it. The figures of the release database will replace
+them.
 
-The outline is a 2:1 rectangle sized at 50% utilization counting macros,
-from the measured area after scan insertion (17,266 um2 of cells and
-6,378 um2 of macros): core 308.9 x 154.4 um, die 311.0 x 156.6 um with a
-1.08 um margin. Data flows west to east, from the converter interface to the
-point-cloud processor. The bands below are those of the plan scaled from
-250 um to the core width.
+Outline and macros
+------------------
+
+The die is 313.2 x 157.68 um (core 311.04 x 155.52 um, 1.08 um margin). Data
+flows from west to east, so the lanes enter on the west edge and detections
+leave on the east edge. The block uses every layer up to M8. Signals are
+routed on M2 to M7, and the supply grid takes M1, M2 and M5 to M8. The LEF
+abstract blocks M1 to M8 over the whole outline, so only M9 can cross the
+block.
 
 .. list-table::
    :header-rows: 1
 
-   * - Band (x from the west core edge)
-     - Contents
-   * - 0 to 25 um
-     - lane pins; per lane, in its own quarter of the height, the input register, marker logic and elastic buffer (``fakeregfile_32x46``, flush west, mirrored so that its pins face east)
-   * - 25 to 49 um
-     - release and unpack, NCO, derotators; the code SRAM (``fakeram7_256x32``) on the centre line, pins facing east
-   * - 49 to 185 um
-     - correlator bank, X lags in the north half and Y lags in the south half, lag 0 at the west
-   * - 185 um to the east edge
-     - eight period-buffer SRAMs (``fakeram_256x64``), four flush with the north edge and four with the south edge, in back-to-back pairs (R0 and MY) so that the pin edges face 16 um channels; dump writer, Doppler engine, track control and detection FIFO between them
-
-Every macro has a 2 um keep-out for standard cells. Taps are placed every
-25 um.
+   * - SRAM
+     - Count
+     - Place (x, y in um, die origin at the south-west corner)
+   * - ``fakeregfile_32x46``, lane elastic buffers
+     - 4
+     - flush west (x 1.08 to 7.16), lane N in quarter N from the north, lane 0 at y 119.76 to 136.56
+   * - ``fakeram7_256x32``, code
+     - 1
+     - x 34.23 to 42.59, y 57.84 to 99.84
+   * - ``fakeram_256x64``, period buffer
+     - 8
+     - four flush with the north edge and four with the south edge, x 221.24 to 254.68 and 270.68 to 304.12
 
 Pins
 ----
 
+Signal pins are 0.024 x 0.084 um, on M4 on the west and east edges and on M5
+on the north and south edges. The positions below were read from the
+database (``make pin-map``). Buses are placed in bit order.
+
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Edge, layer
      - Pins
-   * - west
-     - ``rxN_clk``, ``rxN_rst_n``, ``rxN_data[41:0]``, lane N in quarter N from the north, in bit order
-   * - north
-     - ``core_clk``, ``core_rst_n``, ``period_strobe`` at the centre; AHB-Lite within 40 um of the centre
-   * - east
-     - ``det_tvalid``, ``det_tlast``, ``det_tready``, ``det_tdata[63:0]``, in order
-   * - south
-     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - Position (um)
+   * - west, M4
+     - ``rx0_clk``, ``rx0_rst_n``, ``rx0_data[41:0]``
+     - y 137.58 to 147.37, ``rx0_data[41]`` southmost
+   * - west, M4
+     - ``rx1_clk``, ``rx1_rst_n``, ``rx1_data[41:0]``
+     - y 98.80 to 108.59
+   * - west, M4
+     - ``rx2_clk``, ``rx2_rst_n``, ``rx2_data[41:0]``
+     - y 69.42 to 77.68
+   * - west, M4
+     - ``rx3_clk``, ``rx3_rst_n``, ``rx3_data[41:0]``
+     - y 30.64 to 38.89
+   * - north, M5
+     - ``core_clk``, ``core_rst_n``, ``period_strobe``
+     - x 156.59 to 158.51
+   * - north, M5
+     - ``hclk``, ``hresetn`` and the other AHB-Lite slave pins (91 in all)
+     - x 141.23 to 158.12, except ``htrans[0]`` and ``hburst[2:0]`` (unused) at x 195.95 to 196.52
+   * - east, M4
+     - ``det_tvalid``, ``det_tlast``, ``det_tready``, ``det_tdata[63:0]``
+     - y 58.09 to 70.76, ``det_tdata[63]`` southmost
+   * - south, M5
+     - ``scan_in[15:0]``
+     - x 2.03 to 4.91
+   * - south, M5
+     - ``scan_out[15:0]``, ``scan_en``, ``test_mode``
+     - x 155.63 to 158.89
 
-Signal pins are on M4 (east and west edges) and M5 (north and south).
-Signal routing uses M2 to M7.
-
-Clocks and modes
-----------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Period in ``func``
-     - Registers
+     - Sinks
    * - ``core_clk``
      - 0.833 ns
-     - the core, about 18,300 flip-flops, the code SRAM, the period buffer and the elastic buffers' read ports
-   * - ``rx0_clk`` .. ``rx3_clk``
+     - 18,151 flip-flops, the code SRAM, the period buffer and the elastic buffers' read ports
+   * - ``rx0_clk`` to ``rx3_clk``
      - 3.333 ns
-     - about 100 flip-flops each and one elastic buffer's write port
+     - 97 flip-flops each and one elastic buffer's write port
    * - ``hclk``
      - 2.5 ns
-     - the AHB slave, 281 flip-flops
+     - 281 flip-flops
 
-The three groups are asynchronous. In mode ``shift`` every clock runs at
-10 ns with ``scan_en`` and ``test_mode`` high. The sixteen scan chains never
-mix clock domains: chains 0 to 10 are on ``core_clk``, 11 to 14 on
-``rx0_clk`` to ``rx3_clk`` and 15 on ``hclk``. The scan flip-flops
-(``SDFHx*``) have only an inverted output, so data inverts along a chain.
+The three groups (``core_clk``, the lane clocks, ``hclk``) are asynchronous
+to each other, and the chip must declare them so. Every port budget counts
+from the mean clock arrival at the registers' clock pins, so the chip sees
+each budget shifted by that clock's insertion.
 
-Port budgets count from the mean clock arrival at the registers, so the
-insertion delay of each tree (at most 350 ps) and its skew (at most 80 ps)
-bound what the chip sees. The constraints are ``constraints/marten_corr.sdc``,
-one file for both modes selected by ``SIGNOFF_MODE``.
+The table gives the late clock arrival from the clock pin of the block, with
+the 5% late derate, measured one corner per session by
+``tools/clock_insertion``. The last column is the reference that sign-off
+takes for the port budgets: the mean over the registers of the point midway
+between early and late arrival.
 
-Crossings
----------
+============  ======  =========  =========  ======  =========  =========  =========
+                      Registers                     SRAM pins             Budget
+Clock         Corner  mean       max        Skew    mean       max        reference
+============  ======  =========  =========  ======  =========  =========  =========
+``core_clk``  SS      295.3      319.7      41.8    302.1      312.1      273.8
+``core_clk``  FF      195.5      217.0      38.4    205.4      215.5      181.7
+``rx0_clk``   SS      69.1       71.5       16.1    83.6       83.6       63.7
+``rx0_clk``   FF      45.5       48.1       8.8     52.6       52.6       42.2
+``rx1_clk``   SS      85.1       88.1       20.7    101.5      101.5      78.7
+``rx1_clk``   FF      55.1       58.2       13.0    63.9       63.9       51.2
+``rx2_clk``   SS      88.2       93.6       20.9    105.2      105.2      81.2
+``rx2_clk``   FF      59.4       65.0       12.7    67.9       67.9       54.9
+``rx3_clk``   SS      74.8       78.8       14.3    86.2       86.2       68.9
+``rx3_clk``   FF      49.4       53.5       6.9     53.4       53.4       45.8
+``hclk``      SS      122.9      129.5      10.7                          114.5
+``hclk``      FF      78.4       84.4       9.8                           73.1
+============  ======  =========  =========  ======  =========  =========  =========
 
-Every bit that crosses a clock group enters a two-flop synchronizer
-(``mc_sync_cell``), apart from data held stable under a synchronized
-qualifier: the link payload and read data, and the elastic buffers' read
-data. The eight Gray pointer buses are bounded at 0.25 ns and every other
-crossing at 0.7 ns, by ``set_max_delay -ignore_clock_latency`` with no hold
-check. ``core_rst_n`` and ``rxN_rst_n`` are asynchronous and synchronized in
-their own domains; ``hresetn`` must be deasserted synchronously to ``hclk``.
+Times are in ps. ``core_clk`` has 13 SRAM clock pins and each lane clock one,
+and skew is taken over every sink, SRAM clock pins included. The limits are
+350 ps of insertion and 80 ps of skew at SS, and the trees meet them at FF as
+well. The SRAM clock pins hang on the register trees, so they follow the
+registers at both corners.
 
-Power
------
+Port budgets
+------------
 
-The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um over the logic,
-and M8 straps at 21.6 um that carry the block's ``VDD`` and ``VSS`` pins.
-Each SRAM has its own M5 straps crossing its M4 supply bars. The chip's
-M9 grid joins the block on its M8 straps.
+Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs into 10 fF.
+The budgets are those of the constraints in ``constraints/marten_corr.sdc``,
+one file for both modes, selected by ``SIGNOFF_MODE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` (ns, min and max)
+     - ``shift`` (ns)
+   * - ``rxN_data[41:0]``
+     - ``rxN_clk``
+     - input 0.40, 1.30
+     - input 3.0
+   * - ``period_strobe``
+     - ``core_clk``
+     - input 0, 0.42
+     - input 3.0
+   * - ``det_tready``
+     - ``core_clk``
+     - input 0, 0.40
+     - input 3.0
+   * - ``det_tvalid``, ``det_tdata``, ``det_tlast``
+     - ``core_clk``
+     - output 0, 0.40
+     - output 3.0
+   * - AHB-Lite inputs, ``hresetn`` included
+     - ``hclk``
+     - input 0, 1.1
+     - input 3.0
+   * - AHB-Lite outputs
+     - ``hclk``
+     - output 0, 1.1
+     - output 3.0
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - the clock of chain i
+     - a fifth of the period each way
+     - 3.0 each way
+   * - ``core_rst_n``, ``rxN_rst_n``
+     - asynchronous
+     - at most 0.7 to the synchronizer
+     - as in ``func``
+
+Every output comes from a flip-flop and no input reaches an output without
+one. Inputs may pass logic before their first flip-flop: ``det_tready``
+drives the output register's load enable, and the AHB address phase is
+decoded into the data-phase flip-flops.
+
+Resets
+------
+
+Every flip-flop has a synchronous reset, because no ASAP7 scan flip-flop has
+an asynchronous one. Each domain's clock must therefore run while its reset
+is asserted. The minimum lengths are those of *Marten-CORR specification*,
+section "Clocks and resets". The specification requires no order between
+the resets, and the testbench applies them together and each alone at these
+lengths, in mid-traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Handling
+     - Minimum length
+     - Alone, it does
+   * - ``core_rst_n``
+     - asynchronous, two-flop synchronizer in ``core_clk``
+     - 12 ``core_clk`` and 4 ``hclk`` cycles (10 ns)
+     - It clears the whole core domain, including the read schedule, the counters, track control (back to acquisition), the configuration and the detection FIFO, and ``det_tvalid`` stays low. The AHB side reads the core as in reset, ends an outstanding core-side access with ERROR, and sends the register image again after the reset. Strobes are ignored until the image is applied.
+   * - ``rxN_rst_n``
+     - asynchronous, two-flop synchronizer in ``rxN_clk``
+     - 4 ``rxN_clk`` cycles (13.3 ns)
+     - It clears lane N's write side only. The core reads zeros from the lane until it realigns on its next marker, and the read schedule does not change.
+   * - ``hresetn``
+     - deasserted synchronously to ``hclk``, used directly and timed as an AHB input
+     - 4 ``hclk`` cycles (10 ns)
+     - It returns the AHB slave and the register file to their reset values. Meanwhile ``hreadyout`` is high and no transfer is taken. The image is then sent again, so both domains hold the reset values.
+
+Note that ``hresetn`` returns ``RELEASE_DELAY`` to 18. If the chip runs with
+a calibrated value, software must write it again after every ``hresetn``,
+and the read schedule and acquisition restart at the next strobe.
+
+Clock-domain crossings
+----------------------
+
+All crossings are inside the block, and the chip adds no constraint for them.
+Each foreign bit enters a two-flop synchronizer, except a payload that is held
+stable under a synchronized qualifier. The sign-off crossing check of the second
+pass counted 144 crossings, each under an entry of the sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scheme
+     - Sources
+     - Crossings
+   * - synchronizer
+     - Gray write and read pointers of the four lanes, lane overrun and slip toggles, aligned flag and write enable, register-link request and acknowledge, core reset state
+     - 63
+   * - reset (``func``)
+     - ``core_rst_n``, ``rx0_rst_n`` to ``rx3_rst_n``
+     - 5
+   * - qualified
+     - register-link write data, address, operation and read data
+     - 76
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Constraint
+   * - ``rxN_clk`` to ``core_clk`` and back, ``hclk`` to ``core_clk`` and back
+     - ``set_max_delay 0.7 ns -ignore_clock_latency``, no hold check
+   * - each Gray pointer bit into its first synchronizer flip-flop
+     - ``set_max_delay 0.25 ns -ignore_clock_latency``
+   * - ``core_rst_n`` and ``rxN_rst_n`` from the pin
+     - ``set_max_delay 0.7 ns -ignore_clock_latency``, no hold check
+
+The Gray buses are measured from the launching clock pin to each first
+synchronizer flip-flop at SS (``make measure-gray``). The limits are 150 ps of
+spread between bits and 700 ps of delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Spread (ps)
+     - Delay (ps)
+   * - lane 0 write pointer, read pointer
+     - 5.4, 7.8
+     - 93.9, 90.5
+   * - lane 1 write pointer, read pointer
+     - 3.2, 14.5
+     - 91.5, 99.1
+   * - lane 2 write pointer, read pointer
+     - 63.8, 10.1
+     - 149.1, 91.1
+   * - lane 3 write pointer, read pointer
+     - 7.0, 39.1
+     - 94.9, 171.0
+
+Scan
+----
+
+The block has 16 scan chains of ``SDFH`` flip-flops. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]`` and shifts on one clock only, so no lockup
+latch is needed. Shift mode holds ``scan_en`` and ``test_mode`` high, which
+also opens every clock gate, and runs every clock at 10 ns (100 MHz). The
+longest chain therefore loads in 16.8 us. ``SDFH`` has only an inverted
+output, so a bit is inverted once per flip-flop and leaves a chain of odd
+length inverted. The SRAMs are not on the chains. In ``func`` both
+``scan_en`` and ``test_mode`` must be held low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flip-flops)
+   * - 0
+     - ``core_clk``
+     - 1,681
+   * - 1 to 10
+     - ``core_clk``
+     - 1,646 to 1,648
+   * - 11 to 14
+     - ``rx0_clk`` to ``rx3_clk``
+     - 97 each
+   * - 15
+     - ``hclk``
+     - 281
+
+The shift simulation (``make scan-sim``) shifts every chain of the routed
+netlist through its exact length and passed for all 16.
+
+Lane latency and its calibration
+--------------------------------
+
+Range bin zero is calibrated once at the factory, so the time from the period
+strobe to lag zero must not change across resets or lane phases. Let E0 be
+the ``core_clk`` edge that samples an accepted ``period_strobe``. The
+elastic buffers read the marked word RD + 1 cycles after E0, where RD is the
+``RELEASE_DELAY`` register (0x014, reset value 18), and the marked word
+reaches lag zero at E0 + RD + 13. ``LANE_LATENCY`` (0x084) reads the cycles
+from the last accepted strobe to its marked word at lag zero, so it reads
+RD + 13 (31 at the reset value).
+
+The chip must keep the lanes inside the arrival window of *Marten-CORR
+specification*, section "Lane latency": the latest lane's marked word reaches
+its pin 0 to 4 core cycles after E0, and the other lanes up to eight words
+(32 core cycles) earlier. Within that window the latency does not depend on
+the lanes' phases or skews. RD below 14 makes the latest lane late, and RD
+above 27 takes the latency from the latest lane's pin beyond the limit of 40
+cycles, so the calibrated value lies from 14 to 27. A change of RD restarts
+the read schedule and acquisition at the next strobe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, testbench run ``resets`` (20 resets, random lane phases and skews, RD 20)
+     - Limit
+     - Result
+   * - latency from the latest lane's pin to lag zero
+     - 40 cycles
+     - 32.93 cycles
+   * - spread of strobe-to-lag-zero latency over the resets
+     - 0
+     - 0
+   * - ``LANE_LATENCY`` after every reset
+     - RD + 13
+     - 33
+
+These come from the sign-off run of the second pass, whose testbench is that
+of commit ``b9221fe``.
+
+Detection stream
+----------------
+
+Detections leave on a 64-bit AXI4-Stream port in ``core_clk``. Each dwell
+(32,768 cycles) gives its detection words and then three summary words, the
+last with ``det_tlast``. The formats are those of *Marten-CORR interface*,
+section "Detection stream".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - [63:60]
+     - [59:44]
+     - Other fields
+     - ``det_tlast``
+   * - detection
+     - 0x1
+     - dwell number
+     - [43:38] lag, [35:32] Doppler bin, [31:0] power
+     - 0
+   * - summary 0
+     - 0x2
+     - dwell number
+     - [43] mode (1 track), [42:40] code index, [39:18] code phase (14.8 samples), [17:10] dropped dwells, [9:0] delivered detections
+     - 0
+   * - summary 1
+     - 0x3
+     - dwell number
+     - [43:38] peak lag, [37:34] peak bin, [31:0] NCO word
+     - 0
+   * - summary 2
+     - 0x4
+     - dwell number
+     - [43:32] dropped detections, [31:0] peak power
+     - 1
+
+The sample path never stalls: when the consumer holds
+``det_tready`` low too long, detections are dropped and counted, and the
+summaries of dwells without a delivered detection are merged, so every
+delivered detection is followed by the summary that ranges it. The testbench
+workload measured 3,715 cycles from a dwell's last sample to its last
+summary word, against the limit of one dwell.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply, ``VDD`` with ``VSS``. Its pins are the M8 straps,
+1.6 um wide and running the whole width of the block, fourteen for each net
+at a 10.8 um pitch (``VDD`` centred at y 9.68 + 10.8k um, ``VSS`` at
+6.48 + 10.8k um, k = 0 to 13). The chip's M9 grid must reach every strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps (width, direction, pitch)
+   * - M1, M2
+     - 0.018 um rails on every cell row
+   * - M5
+     - 0.12 um, vertical, 5.4 um over the logic and 2.16 um over each SRAM, where they cross its M4 supply bars
+   * - M6
+     - 0.288 um, horizontal, 2.7 um
+   * - M7
+     - 0.544 um, vertical, 10.8 um
+   * - M8
+     - 1.6 um, horizontal, 10.8 um (the pins)
+
+The static drop below is the sign-off analysis of the third full pass
+(``runs/route_l40_run3.rst``) at TT on the testbench workload, with the block
+fed over its whole M8 pins. The limit is 2% per rail for the block's own
+drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where
+   * - ``VDD``
+     - 1.00% (6.97 mV)
+     - lane-3 elastic buffer, west edge
+   * - ``VSS``
+     - 0.89% (6.20 mV)
+     - lane-2 elastic buffer, west edge
+
+The analysis counts 126 mW, of which 77 mW is in the SRAMs. It adds the
+specification's SRAM power (3 mW per period-buffer SRAM, 2 mW for the code
+SRAM and 1 mW per elastic buffer, 30 mW in all) to the power that the kit's
+Liberty gives the SRAMs at the workload. It is therefore pessimistic, since
+it counts about 77 mW of SRAM power against the specification's 30 mW.
+
+The chip grid's drop down to the M8 pins adds to the block's own drop, so the
+chip's budget must hold both.
 
 Delivered views
 ---------------
 
-``make final`` writes the routed database, GDS, netlist, DEF and SPEF;
-``make views`` writes the LEF abstract and a Liberty timing model per corner,
-each in a session of its own. Figures and what is open are in the README.
+``make final`` writes the routed database, GDS, netlist, DEF, SPEF and the LEF
+abstract. ``make views`` writes a Liberty timing model for each corner,
+each in a session of its own and from the constraints without their port
+drivers, so that the chip's own drivers are not counted twice. The Liberty
+models have not yet been written from this database.

@@ -73,3 +73,27 @@ as the flow reports it (taps included).
      - 0
      - 0
      - 24,971
+   * - ``grid_l40_estimate``
+     - IR estimates of grid variants on the second pass's tree-stage database
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``hold_l40_analysis``
+     - tree stage only: hold buffers by class, five variants
+     - +17.6 (second pass's tree) to +13.4
+     - 0
+     - -4.9 to +10.5 (estimated wires)
+     -
+     -
+     -
+   * - ``route_l40_run3``
+     - GDS and the whole sign-off run; IR met, one hold endpoint misses
+     - +26.3 (sign-off, extracted)
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - 24,973

@@ -1289,6 +1289,8 @@ module marten_corr_tb;
                 lowest = int'(latency[7:0]);
             if (int'(latency[7:0]) > highest)
                 highest = int'(latency[7:0]);
+            $display("LANE_LATENCY %0d,%0d,%0.2f,%0d,%0d,%0d,%0d", reset, latency[7:0],
+                     real'(latency[7:0]) - pin_cycles, lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3]);
         end
         $display("FIGURE lane_latency_cycles %0.2f", worst);
         $display("FIGURE lane_latency_spread_cycles %0d", highest - lowest);

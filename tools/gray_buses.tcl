@@ -1,5 +1,5 @@
 # Gray pointer buses at SS: arrival at each first synchronizer flop from its launching clock pin
-#   MEASURE_DB=<odb> [MEASURE_SPEF=<spef>] openroad -exit -no_init tools/gray_buses.tcl
+#   MEASURE_DB=<odb> [MEASURE_SPEF=<spef>] [MEASURE_TABLE=<csv>] openroad -exit -no_init tools/gray_buses.tcl
 
 source [file join [file dirname [file normalize [info script]]] measure_setup.tcl]
 
@@ -48,6 +48,16 @@ proc bit_arrival {endpoint source} {
     return [list [get_full_name $launch] [expr {$data_arrival - $clock_arrival}]]
 }
 
+# Table of the results, one line a bus
+set table ""
+if {[info exists ::env(MEASURE_TABLE)] && $::env(MEASURE_TABLE) ne ""} {
+    measure_run "gray buses table" {
+        set table [open $::env(MEASURE_TABLE) w]
+    }
+    puts $table "# Gray pointer buses at SS from tools/gray_buses.tcl, [file tail [measure_database]], parasitics: $parasitics"
+    puts $table "bus,bits,spread_ps,spread_limit_ps,delay_ps,delay_limit_ps,result"
+}
+
 foreach bus $buses {
     lassign $bus name source sink_pattern
     set arrivals {}
@@ -71,11 +81,19 @@ foreach bus $buses {
     set delay [lindex $arrivals end]
     set line [format "%s: %d bits, spread %.1f ps (limit %.0f), delay %.1f ps (limit %.0f)" \
         $name [llength $arrivals] $spread $spread_limit $delay $delay_limit]
-    if {$spread <= $spread_limit && $delay <= $delay_limit} {
+    set result [expr {$spread <= $spread_limit && $delay <= $delay_limit ? "pass" : "fail"}]
+    if {$table ne ""} {
+        puts $table [format "%s,%d,%.1f,%.0f,%.1f,%.0f,%s" $name [llength $arrivals] $spread $spread_limit $delay \
+            $delay_limit $result]
+    }
+    if {$result eq "pass"} {
         measure_pass $line
     } else {
         measure_fail $line
     }
+}
+if {$table ne ""} {
+    close $table
 }
 
 measure_finish

@@ -13,21 +13,24 @@ AXI4-Stream port; registers and the code memory are on AHB-Lite.
 The block is flat, in ASAP7, with a 1.2 GHz core clock, 13 SRAM macros and
 about 124,000 cells at `LAGS` = 40.
 
-![Routed layout, flip-flops coloured by unit](runs/route_l40_run2.png)
+![Routed layout, flip-flops coloured by unit](runs/route_l40_run4.png)
 
-**Status: not signed off.** The full design has been routed to a GDS with
-no router violation and has had two whole `signoff` runs in both modes. In
-the second (`runs/route_l40_run2.rst`) every check passes but the static IR
-drop, which misses its 2% limit by 0.61 points at one SRAM; that miss is
-listed in `signoff/pending`. RTL freeze is declared at commit `b9221fe`.
+**Status: not signed off.** The full design is routed to a GDS and has had
+three whole `signoff` runs. In the third (`runs/route_l40_run3.rst`, commit
+`39636af`, made with `make signoff` from a fresh clone) every check passes
+but slack: one hold endpoint at FF, `scan_in[3]` into a lag cell's scan
+input, misses by 0.3 ps in both modes. The IR drop, the last open item of the
+second pass, is met with a denser grid. A fourth pass with the scan chains
+regrouped by clock gate (`runs/route_l40_run4.rst`) is recorded beside it.
+Open items stand in `signoff/pending`. RTL freeze is declared at commit
+`b9221fe`.
 
 ## Targets and results
 
-Layout and sign-off figures come from the second full pass, made with the
-flow and configuration of commit `2e669f4` (`runs/route_l40_run2.rst`);
-function figures from the same `signoff` run, whose bench is that of commit
-`b9221fe`. The first pass (commit `43536b2`, `runs/route_l40_run1.rst`)
-decided the power-grid and ECO changes.
+Layout and sign-off figures come from the third full pass, `make signoff`
+in a fresh clone of commit `39636af` (resumed once at the ECO stage after a
+Makefile fix, see the run record); function figures from the same `signoff`
+run, whose bench is that of commit `b9221fe`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -35,21 +38,27 @@ decided the power-grid and ECO changes.
 | Report latency | within one dwell, 32,768 cycles | 3,715 cycles | bench `workload` |
 | Lane latency, latest pin to lag zero | at most 40 cycles | 32.93 cycles (RELEASE_DELAY 20) | bench `resets`, 20 resets |
 | Lane latency spread over 20 resets | 0 | 0 | bench `resets` |
-| Setup, every clock, both modes | 0 | met: +19.9 ps (`core_clk`, func, SS) | `signoff` slack, second pass |
-| Hold, both modes | 0 | met: +2.3 ps (FF) | `signoff` slack, second pass |
+| Setup, every clock, both modes | 0 | met: +26.3 ps (`core_clk`, func, SS) | `signoff` slack, third pass |
+| Hold, both modes | 0 | not met: -0.3 ps at FF on one endpoint (`scan_in[3]`); +6.2 ps at SS | `signoff` slack, third pass |
 | Slew, capacitance | Liberty's limits | met | `signoff` electrical |
-| Static IR drop | 2% | not met: VDD 2.61%, VSS 2.01% at the lane-0 elastic-buffer SRAM; worst standard cell 1.87% | `signoff` ir |
+| Static IR drop | 2% | met: VDD 1.00% (6.97 mV), VSS 0.89% (6.20 mV), at elastic-buffer SRAMs | `signoff` ir, third pass |
 | DRC, LVS | clean | clean (LVS by tracing metal to pins; ASAP7 has no LVS deck) | `signoff` drc, lvs |
+| Outline | 47,500 to 49,500 um2, aspect 1.95 to 2.05 | 49,385 um2, 1.986 | `signoff` goals |
 | Power | (recorded) | 126 mW at TT on the workload, 77 mW of it in the SRAMs | `signoff` power |
-| Tree skew and insertion | 80 ps, 350 ps at SS | `core_clk` 295.3 ps mean, 319.7 ps max, 41.8 ps skew; lane trees at most 105.2 ps and 20.9 ps; `hclk` 129.5 ps and 10.7 ps | `tools/clock_trees.tcl`, routed database |
-| Gray-bus spread and delay | 150 ps, 700 ps | at most 63.8 ps and 171.0 ps over all eight buses | `tools/gray_buses.tcl`, routed database |
-| SLVT share | at most 28% | 7.4% of cells | `tools/slvt_share.tcl`, routed database |
-| Utilization | 50% at the start | 49.7% at the floorplan, 51.6% final | `tools/utilization.tcl` |
-| Reset simulation, scan shift | no unknown control output; every chain | pass; 16 of 16 chains | `make measure`, routed database |
-| Cells | about 50,000 (estimate) | 126,450 synthesized at `LAGS` = 40 | `signoff` size |
+| Tree skew and insertion | 80 ps, 350 ps at SS | `core_clk` 300.1 ps mean, 324.1 ps max, 40.8 ps skew; lane trees at most 110.1 ps and 22.1 ps; `hclk` 132.3 ps and 12.0 ps | `tools/clock_trees.tcl`, third pass |
+| Gray-bus spread and delay | 150 ps, 700 ps | at most 69.6 ps and 188.1 ps over all eight buses | `tools/gray_buses.tcl`, third pass |
+| SLVT share | at most 28% | 7.4% of cells | `tools/slvt_share.tcl`, third pass |
+| Utilization | 50% at the start | 49.7% at the floorplan, 51.6% final | `tools/utilization.tcl`, third pass |
+| Reset simulation, scan shift | no unknown control output; every chain | pass; 16 of 16 chains | `make measure`, third pass |
+| Cells | 250,000 at most | 126,446 synthesized at `LAGS` = 40 | `signoff` size |
 | Coverage | 90% of lines and branches | 99.18% lines, 98.10% branches | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff` mutants |
-| Sign-off | SIGNOFF PASS | not reached: ir open | `signoff`, second pass |
+| Sign-off | SIGNOFF PASS | not reached: slack (hold) open | `signoff`, third pass |
+
+The IR analysis counts the specification's SRAM power (30 mW for the 13
+macros) on top of the power the kit's Liberty gives them, so it charges
+about 77 mW of SRAM power against the specification's 30 mW and is
+pessimistic. The 2% limit is held under that analysis.
 
 ## Closed and open
 
@@ -67,25 +76,40 @@ Closed:
   placement, clock trees, global and detailed routing, a scripted ECO stage
   on the routed database, final views and GDS, each stage saving its
   database (`flow/`).
-- In the whole `signoff` run of the second pass every check but ir passes:
-  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+- In the whole `signoff` run of the third pass every check but slack
+  passes: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
   structure, crossings, placement, macros, grid, routing, drc, lvs, power,
-  corners, parasitics, clocks, electrical, sdc, constrained, exceptions,
-  slack and goals. That run still printed `SIGNOFF FAIL`, because five
-  pending rows from the first pass no longer had a failing item; they are
-  removed. A run with the pending list as it now stands has not been made.
-- Own measurements on the routed database, all passing: tree skew and
-  insertion of all six clocks, the eight Gray buses, SLVT share,
+  ir, corners, parasitics, clocks, electrical, sdc, constrained, exceptions
+  and goals.
+- Static IR drop: the grid's M6 straps at 2.7 um and M7 straps and M8 pins
+  at 10.8 um took the drop from 2.61% to 1.00% (`runs/grid_l40_estimate.rst`
+  shows where the drop sat and the estimate that chose the grid).
+- `make signoff` rebuilds every stage, runs `signoff run` in full and then
+  the own measurements on the same database, and fails if any of them fails.
+- The final stage extracts in a session of its own and times the SPEF per
+  corner. Its setup figures equal sign-off's (+26.3 ps func, +39.8 ps shift).
+- Own measurements on the third pass's routed database, all passing: tree
+  skew and insertion of all six clocks, the eight Gray buses, SLVT share,
   utilization, the four-state reset simulation and the scan shift
   simulation of all 16 chains.
 
 Open:
-- ir (in `signoff/pending`): the SRAMs draw 77 of the 126 mW through their
-  M4 supply bars, which only the macro grid's 0.12 um M5 straps cross; a
-  denser macro grid with its own M6 straps is the next change, and needs a
-  whole pass.
+- slack (in `signoff/pending`): hold at FF misses by 0.3 ps on
+  `scan_in[3]` to a lag cell's scan input. Port budgets count from the
+  register nearest the mean clock arrival, and with both corners loaded the
+  flow picks that register for both corners at once, so it reads these port
+  paths up to 23 ps better than sign-off, which loads one corner at a time.
+  The ECO must repair hold with the fast corner alone loaded. For the same
+  reason the final report's hold (+2.3 ps func, +10.1 ps shift) does not yet
+  agree with sign-off's.
+- Hold buffers: 13,311 at the tree stage, 12,433 of them scan hops between
+  flops on different clock trees (`runs/hold_l40_analysis.rst`). The chains
+  are now stitched by clock gate first; a tree-stage run gave 4,198. The
+  fourth pass takes that change (`runs/route_l40_run4.rst`).
+- Hand-off views, the timing-model check and release 1.0 are not done yet.
+  `make views` writes Liberty models per corner.
 - The cell count is about 2.5 times the requirements' estimate at the
-  smallest accepted `LAGS`.
+  smallest accepted `LAGS`; the lock's ceiling is 250,000.
 - Four mutants survive. Each changes no output under in-spec inputs:
   - the FFT's Y write term (4): polarity and valid flags leave the pipeline
     together, except during a reset, when nothing reaches an output;
@@ -108,17 +132,24 @@ KLayout and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test, bench, coverage and mutants under `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check |
+| `bash .ci/run` | the test command: model self-test; bench, coverage and mutants under `signoff` beside the flow through global placement (not timing-driven in CI); `signoff --early` and the floorplan check on that database |
 | `make model` | the reference model's self-test |
 | `make cases` | regenerates `tests/cases/` from the model (generated files) |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth floorplan place cts grt route eco final` | the flow stages, each saving its database under `build/flow/lags40/`; `make final` runs them all |
+| `make synth floorplan gpl place cts grt route eco final` | the flow stages, each saving its database under `build/flow/lags40/`; `make final` runs them all |
 | `make measure` | the own measurements on `build/flow/lags40/6_final.odb` (trees, Gray buses, SLVT share, utilization, reset and scan simulations) |
 | `make picture DB=... PNG=...` | the layout picture of a stage's database |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | every stage, the whole `signoff run` and `make measure` on the same database; fails if any fails |
 
 `build/` is where every stage writes; make it a link to a cache folder if you
 like. A stage reruns when its inputs' content changes.
+
+CI time: the last landing's CI took 54 minutes, 36 of them in timing-driven
+placement. CI now stops after global placement and leaves out the
+timing-driven passes (358 s at 6 threads against 1,981 s at 10), and runs
+the bench, coverage and mutants (about 12.5 minutes at 8 cores in that
+landing) beside synthesis and placement. From those parts it should take
+about 16 minutes; the figure of a whole CI run is not yet measured.
 
 ## Documents
 
