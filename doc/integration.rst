@@ -453,8 +453,23 @@ chip's budget must hold both.
 Delivered views
 ---------------
 
-``make final`` writes the routed database, GDS, netlist, DEF, SPEF and the LEF
-abstract. ``make views`` writes a Liberty timing model for each corner,
-each in a session of its own and from the constraints without their port
-drivers, so that the chip's own drivers are not counted twice. The Liberty
-models have not yet been written from this database.
+``make handoff`` writes ``build/handoff`` from the routed database: the
+database, GDS, DEF, netlist, a LEF abstract, SPEF, Liberty models with
+chip-level SDCs for the modes ``func`` and ``shift`` at SS and FF, the Gray-bus
+and lane-latency tables and a manifest with each file's size and sha256.
+ASAP7 has one set of extraction rules, so the slow and fast SPEF are the same
+file. Each SDC gives the port budgets from the block's clock pins at its
+corner. ``make model-check`` compares every model with the flat routed block
+and allows 2 ps.
+
+The models are nominal. They carry no OCV, so the chip must apply its own
+derate (with the block's 5% derate, port slack at SS is up to 42 ps lower).
+They carry only the late clock-to-output, so hold at the outputs must use the
+block's early figures, which are up to 28 ps earlier at SS. The reset inputs'
+model arcs include the synchronizer's clock latency, which the block's own
+``set_max_delay -ignore_clock_latency`` leaves out.
+
+In a trial top built with OpenROAD, its router found no access point on the
+abstract's signal pins (DRT-0073 on ``core_clk``), because the abstract's
+obstructions reach the pins. The abstract must be cut back around the pins,
+or the pins set back from the die edge, before the chip routes to them.

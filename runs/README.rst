@@ -97,3 +97,11 @@ as the flow reports it (taps included).
      - 0
      - 0
      - 24,973
+   * - ``route_l40_run4``
+     - GDS, SIGNOFF PASS; chains by clock gate
+     - +13.9 (sign-off, extracted)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 24,304

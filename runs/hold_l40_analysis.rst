@@ -136,5 +136,8 @@ routed database. A smaller margin at the tree stage needs a routed run first.
 
 What was not run in these experiments: routing, the ECO and sign-off; the
 chains were re-stitched at the start of the tree stage, not after global
-placement where the flow stitches them. The pass that takes the change is
-recorded in the closure run record.
+placement where the flow stitches them. The fourth full pass
+(``route_l40_run4``) takes the change: 4,109 hold buffers at its tree stage
+and 209 in its ECO, 10,020 timing repair buffers in all (841 um2) against
+19,237 (1,512 um2) in the third pass, and sign-off hold at FF +7.0 ps in both
+modes.

@@ -4,16 +4,17 @@ marten_corr,bench_lane_latency_cycles,32.93
 marten_corr,bench_lane_latency_spread_cycles,0
 marten_corr,bench_report_latency_cycles,3715
 marten_corr,bench_samples_per_cycle,1
-marten_corr,cell_area_um2,18432.4
+marten_corr,cell_area_um2,17765.1
 marten_corr,core_area_um2,48372.9
 marten_corr,die_area_um2,49385.4
+marten_corr,die_aspect_ratio,1.9863
 marten_corr,excepted_endpoints,672
 marten_corr,exceptions,15
-marten_corr,hold_slack_ns,0.002282
+marten_corr,hold_slack_ns,0.006973
 marten_corr,max_delays_ns,0.95
 marten_corr,period_ns,0.833
-marten_corr,power_mw,125.989
-marten_corr,setup_slack_ns,0.019949
+marten_corr,power_mw,125.801
+marten_corr,setup_slack_ns,0.013875
 marten_corr,synth_cells,126446
 marten_corr,timed_endpoints,77250
-marten_corr,wire_length_um,679280
+marten_corr,wire_length_um,686395

@@ -15,22 +15,22 @@ about 124,000 cells at `LAGS` = 40.
 
 ![Routed layout, flip-flops coloured by unit](runs/route_l40_run4.png)
 
-**Status: not signed off.** The full design is routed to a GDS and has had
-three whole `signoff` runs. In the third (`runs/route_l40_run3.rst`, commit
-`39636af`, made with `make signoff` from a fresh clone) every check passes
-but slack: one hold endpoint at FF, `scan_in[3]` into a lag cell's scan
-input, misses by 0.3 ps in both modes. The IR drop, the last open item of the
-second pass, is met with a denser grid. A fourth pass with the scan chains
-regrouped by clock gate (`runs/route_l40_run4.rst`) is recorded beside it.
-Open items stand in `signoff/pending`. RTL freeze is declared at commit
-`b9221fe`.
+**Status: signed off at commit `3474cd5`.** `make signoff` in a fresh clone
+of that commit, with an empty build folder, rebuilt the design from
+synthesis to GDS and `signoff run` printed `SIGNOFF PASS` (fourth full pass,
+`runs/route_l40_run4.rst`). The own measurements ran on the same database in
+the same `make signoff`. Its last step, the hand-off views, did not exist at
+that commit, so that `make signoff` still exited with a failure; the
+hand-off was added afterwards and built from the same database (see Open).
+RTL freeze is declared at commit `b9221fe`.
 
 ## Targets and results
 
-Layout and sign-off figures come from the third full pass, `make signoff`
-in a fresh clone of commit `39636af` (resumed once at the ECO stage after a
-Makefile fix, see the run record); function figures from the same `signoff`
-run, whose bench is that of commit `b9221fe`.
+Layout and sign-off figures come from the fourth full pass (`make signoff`
+in a fresh clone of commit `3474cd5`, `runs/route_l40_run4.rst`); function
+figures from the same `signoff` run, whose bench is that of commit
+`b9221fe`. The third pass (commit `39636af`) met the IR drop and missed hold
+by 0.3 ps on one endpoint.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -38,22 +38,22 @@ run, whose bench is that of commit `b9221fe`.
 | Report latency | within one dwell, 32,768 cycles | 3,715 cycles | bench `workload` |
 | Lane latency, latest pin to lag zero | at most 40 cycles | 32.93 cycles (RELEASE_DELAY 20) | bench `resets`, 20 resets |
 | Lane latency spread over 20 resets | 0 | 0 | bench `resets` |
-| Setup, every clock, both modes | 0 | met: +26.3 ps (`core_clk`, func, SS) | `signoff` slack, third pass |
-| Hold, both modes | 0 | not met: -0.3 ps at FF on one endpoint (`scan_in[3]`); +6.2 ps at SS | `signoff` slack, third pass |
+| Setup, every clock, both modes | 0 | met: +13.9 ps (`core_clk`, func, SS), +55.7 ps (shift) | `signoff` slack, fourth pass |
+| Hold, both modes | 0 | met: +7.0 ps (FF), +25.3 ps (SS) | `signoff` slack, fourth pass |
 | Slew, capacitance | Liberty's limits | met | `signoff` electrical |
-| Static IR drop | 2% | met: VDD 1.00% (6.97 mV), VSS 0.89% (6.20 mV), at elastic-buffer SRAMs | `signoff` ir, third pass |
+| Static IR drop | 2% | met: VDD 1.00% (6.97 mV), VSS 0.89% (6.20 mV), at elastic-buffer SRAMs | `signoff` ir, fourth pass |
 | DRC, LVS | clean | clean (LVS by tracing metal to pins; ASAP7 has no LVS deck) | `signoff` drc, lvs |
 | Outline | 47,500 to 49,500 um2, aspect 1.95 to 2.05 | 49,385 um2, 1.986 | `signoff` goals |
-| Power | (recorded) | 126 mW at TT on the workload, 77 mW of it in the SRAMs | `signoff` power |
+| Power | (recorded) | 125.8 mW at TT on the workload, 76.9 mW of it in the SRAMs | `signoff` power, fourth pass |
 | Tree skew and insertion | 80 ps, 350 ps at SS | `core_clk` 300.1 ps mean, 324.1 ps max, 40.8 ps skew; lane trees at most 110.1 ps and 22.1 ps; `hclk` 132.3 ps and 12.0 ps | `tools/clock_trees.tcl`, third pass |
 | Gray-bus spread and delay | 150 ps, 700 ps | at most 69.6 ps and 188.1 ps over all eight buses | `tools/gray_buses.tcl`, third pass |
 | SLVT share | at most 28% | 7.4% of cells | `tools/slvt_share.tcl`, third pass |
 | Utilization | 50% at the start | 49.7% at the floorplan, 51.6% final | `tools/utilization.tcl`, third pass |
 | Reset simulation, scan shift | no unknown control output; every chain | pass; 16 of 16 chains | `make measure`, third pass |
-| Cells | 250,000 at most | 126,446 synthesized at `LAGS` = 40 | `signoff` size |
+| Cells | 250,000 at most | 126,446 synthesized at `LAGS` = 40; 10,020 timing repair buffers after routing (19,237 in the third pass) | `signoff` size, final report |
 | Coverage | 90% of lines and branches | 99.18% lines, 98.10% branches | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff` mutants |
-| Sign-off | SIGNOFF PASS | not reached: slack (hold) open | `signoff`, third pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff`, fourth pass |
 
 The IR analysis counts the specification's SRAM power (30 mW for the 13
 macros) on top of the power the kit's Liberty gives them, so it charges
@@ -76,38 +76,42 @@ Closed:
   placement, clock trees, global and detailed routing, a scripted ECO stage
   on the routed database, final views and GDS, each stage saving its
   database (`flow/`).
-- In the whole `signoff` run of the third pass every check but slack
-  passes: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-  structure, crossings, placement, macros, grid, routing, drc, lvs, power,
-  ir, corners, parasitics, clocks, electrical, sdc, constrained, exceptions
-  and goals.
+- `SIGNOFF PASS` in the fourth full pass, from `make signoff` in a fresh
+  clone of commit `3474cd5` with an empty build folder: every check passes
+  in both modes at every corner, and nothing stands in `signoff/pending`.
 - Static IR drop: the grid's M6 straps at 2.7 um and M7 straps and M8 pins
   at 10.8 um took the drop from 2.61% to 1.00% (`runs/grid_l40_estimate.rst`
   shows where the drop sat and the estimate that chose the grid).
-- `make signoff` rebuilds every stage, runs `signoff run` in full and then
-  the own measurements on the same database, and fails if any of them fails.
+- Hold buffers: 12,433 of the 13,311 at the tree stage were scan hops between
+  flops on different clock trees (`runs/hold_l40_analysis.rst`). With the
+  chains stitched by clock gate first, the fourth pass added 4,109 at the
+  tree stage; timing repair buffers fell from 19,237 to 10,020 cells.
+- `make signoff` rebuilds every stage, runs `signoff run` in full, the own
+  measurements and the hand-off, and fails if any of them fails.
 - The final stage extracts in a session of its own and times the SPEF per
-  corner. Its setup figures equal sign-off's (+26.3 ps func, +39.8 ps shift).
-- Own measurements on the third pass's routed database, all passing: tree
-  skew and insertion of all six clocks, the eight Gray buses, SLVT share,
-  utilization, the four-state reset simulation and the scan shift
-  simulation of all 16 chains.
+  corner. Its setup figures equal sign-off's in both passes.
+- Own measurements on the fourth pass's routed database, in the same `make
+  signoff`: see the run record.
 
 Open:
-- slack (in `signoff/pending`): hold at FF misses by 0.3 ps on
-  `scan_in[3]` to a lag cell's scan input. Port budgets count from the
-  register nearest the mean clock arrival, and with both corners loaded the
-  flow picks that register for both corners at once, so it reads these port
-  paths up to 23 ps better than sign-off, which loads one corner at a time.
-  The ECO must repair hold with the fast corner alone loaded. For the same
-  reason the final report's hold (+2.3 ps func, +10.1 ps shift) does not yet
-  agree with sign-off's.
-- Hold buffers: 13,311 at the tree stage, 12,433 of them scan hops between
-  flops on different clock trees (`runs/hold_l40_analysis.rst`). The chains
-  are now stitched by clock gate first; a tree-stage run gave 4,198. The
-  fourth pass takes that change (`runs/route_l40_run4.rst`).
-- Hand-off views, the timing-model check and release 1.0 are not done yet.
-  `make views` writes Liberty models per corner.
+- The `make signoff` of the fourth pass exited with a failure at its last
+  step, because the hand-off target did not exist at commit `3474cd5`. The
+  hand-off (`make handoff`, commit `814aa54`) was then built from that
+  pass's database; the timing-model check on it is in the run record. A
+  `make signoff` that runs all steps at one commit is the release run, not
+  yet made.
+- The flow still repairs and reports hold with both corners loaded. Port
+  budgets count from the register nearest the mean clock arrival, and with
+  two corners loaded that register is chosen for both at once, so the flow
+  reads `scan_in` paths up to 23 ps better than sign-off. The third pass
+  missed hold by 0.3 ps there (`runs/route_l40_run3.rst`); the fourth
+  passed with +7.0 ps, and the final report's hold reads 2.8 ps better than
+  sign-off's. A hold repair with the fast corner alone loaded read the
+  third pass's miss exactly; it is not yet a stage of the flow.
+- Liberty models carry no OCV and only the late clock-to-output, and
+  OpenROAD's router found no access to the signal pins of the LEF abstract
+  in a trial top (DRT-0073); see *Marten-CORR integration notes*.
+- Release 1.0 is not made.
 - The cell count is about 2.5 times the requirements' estimate at the
   smallest accepted `LAGS`; the lock's ceiling is 250,000.
 - Four mutants survive. Each changes no output under in-spec inputs:
