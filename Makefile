@@ -57,7 +57,7 @@ CI_FLOW_THREADS ?= 6
 ci: model
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-bench ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_1_gpl.odb --out build/signoff/early
-	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_1_gpl
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_1_gpl GPL_TIMING_DRIVEN=0
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
