@@ -105,4 +105,49 @@ detailed routing and its database was not signed off.
 Own measurements
 ----------------
 
-MEASURE_PLACEHOLDER
+``make measure`` in the same ``make signoff``, on ``6_final.odb`` with
+``6_final.spef``. Clock trees are now measured at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement
+     - Limit
+     - Result
+   * - ``core_clk`` tree
+     - 350 ps, 80 ps
+     - 18,164 sinks; SS mean 296.7 ps, max 322.2 ps, skew 42.9 ps; FF 196.6, 217.6 and 33.9 ps
+   * - ``rx0_clk`` to ``rx3_clk`` trees
+     - 350 ps, 80 ps
+     - SS insertion at most 110.8 ps, skew at most 23.9 ps; FF at most 72.5 ps and 15.2 ps
+   * - ``hclk`` tree
+     - 350 ps, 80 ps
+     - SS max 132.2 ps, skew 10.9 ps; FF 85.5 ps and 10.2 ps
+   * - Gray buses (8)
+     - 150 ps spread, 700 ps delay
+     - spread at most 56.9 ps (lane 2 write pointer), delay at most 172.7 ps
+   * - SLVT share
+     - 28%
+     - 8.0% (10,016 of 125,616 cells)
+   * - Utilization
+     - 45 to 55% at the floorplan
+     - 49.7% at the floorplan, 50.2% final
+   * - Four-state reset simulation
+     - no control output unknown
+     - 7 of 7
+   * - Scan shift simulation
+     - every chain
+     - 16 of 16 chains shift their length exactly (1,646 to 1,681 flops on the core_clk chains)
+
+The last step of that ``make signoff``, ``make handoff``, stopped with "No
+rule to make target 'handoff'": the target came in a later commit
+(``814aa54``), so this ``make signoff`` exited with a failure although every
+check in it passed. The hand-off was then built from this database with
+``make -j 4 handoff`` at that later commit (7 minutes), and ``make -j 4
+model-check`` passed all four models (func and shift at SS and FF) within its
+2 ps tolerance. Largest model-minus-flat differences: inputs of every group
+(lanes, AHB, stream, strobe, scan) 0.0 ps; outputs (AHB, stream, scan)
++0.7 ps setup and -0.7 ps clock-to-output. Reported and not judged: output
+hold, where the model carries only the late clock-to-output (up to +14.1 ps
+on scan outputs at FF), and the reset inputs, whose model arcs include the
+synchronizer's clock latency (+227.1 ps at SS).

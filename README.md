@@ -45,11 +45,11 @@ by 0.3 ps on one endpoint.
 | DRC, LVS | clean | clean (LVS by tracing metal to pins; ASAP7 has no LVS deck) | `signoff` drc, lvs |
 | Outline | 47,500 to 49,500 um2, aspect 1.95 to 2.05 | 49,385 um2, 1.986 | `signoff` goals |
 | Power | (recorded) | 125.8 mW at TT on the workload, 76.9 mW of it in the SRAMs | `signoff` power, fourth pass |
-| Tree skew and insertion | 80 ps, 350 ps at SS | `core_clk` 300.1 ps mean, 324.1 ps max, 40.8 ps skew; lane trees at most 110.1 ps and 22.1 ps; `hclk` 132.3 ps and 12.0 ps | `tools/clock_trees.tcl`, third pass |
-| Gray-bus spread and delay | 150 ps, 700 ps | at most 69.6 ps and 188.1 ps over all eight buses | `tools/gray_buses.tcl`, third pass |
-| SLVT share | at most 28% | 7.4% of cells | `tools/slvt_share.tcl`, third pass |
-| Utilization | 50% at the start | 49.7% at the floorplan, 51.6% final | `tools/utilization.tcl`, third pass |
-| Reset simulation, scan shift | no unknown control output; every chain | pass; 16 of 16 chains | `make measure`, third pass |
+| Tree skew and insertion | 80 ps, 350 ps at SS | `core_clk` 296.7 ps mean, 322.2 ps max, 42.9 ps skew (FF: 196.6, 217.6, 33.9 ps); lane trees at most 110.8 ps and 23.9 ps; `hclk` 132.2 ps and 10.9 ps | `tools/clock_insertion`, fourth pass |
+| Gray-bus spread and delay | 150 ps, 700 ps | at most 56.9 ps and 172.7 ps over all eight buses | `tools/gray_buses.tcl`, fourth pass |
+| SLVT share | at most 28% | 8.0% of cells | `tools/slvt_share.tcl`, fourth pass |
+| Utilization | 50% at the start | 49.7% at the floorplan, 50.2% final | `tools/utilization.tcl`, fourth pass |
+| Reset simulation, scan shift | no unknown control output; every chain | pass; 16 of 16 chains | `make measure`, fourth pass |
 | Cells | 250,000 at most | 126,446 synthesized at `LAGS` = 40; 10,020 timing repair buffers after routing (19,237 in the third pass) | `signoff` size, final report |
 | Coverage | 90% of lines and branches | 99.18% lines, 98.10% branches | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff` mutants |
@@ -91,7 +91,9 @@ Closed:
 - The final stage extracts in a session of its own and times the SPEF per
   corner. Its setup figures equal sign-off's in both passes.
 - Own measurements on the fourth pass's routed database, in the same `make
-  signoff`: see the run record.
+  signoff`, all passing: tree skew and insertion of all six clocks at SS and
+  FF, the eight Gray buses, SLVT share, utilization, the four-state reset
+  simulation and the scan shift simulation of all 16 chains.
 
 Open:
 - The `make signoff` of the fourth pass exited with a failure at its last
@@ -151,9 +153,13 @@ like. A stage reruns when its inputs' content changes.
 CI time: the last landing's CI took 54 minutes, 36 of them in timing-driven
 placement. CI now stops after global placement and leaves out the
 timing-driven passes (358 s at 6 threads against 1,981 s at 10), and runs
-the bench, coverage and mutants (about 12.5 minutes at 8 cores in that
-landing) beside synthesis and placement. From those parts it should take
-about 16 minutes; the figure of a whole CI run is not yet measured.
+the bench, coverage and mutants beside synthesis and placement. A trial of
+`.ci/run` in a fresh clone with an empty HOME ran the bench, coverage and
+mutants in 447 s beside them and the early run in about 2 minutes; its
+floorplan check then started a timing-driven placement, which commit
+`fcb48d0` stops, and the check passed when run again. The time of a whole CI
+run at the landing commit is not yet measured; from its parts it should be
+about 16 minutes.
 
 ## Documents
 
