@@ -144,6 +144,8 @@ KLayout and Python 3 with NumPy.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth floorplan gpl place cts grt route eco final` | the flow stages, each saving its database under `build/flow/lags40/`; `make final` runs them all |
 | `make measure` | the own measurements on `build/flow/lags40/6_final.odb` (trees, Gray buses, SLVT share, utilization, reset and scan simulations) |
+| `make -j 4 handoff` | the hand-off views in `build/handoff/` from the routed database (database, GDS, DEF, netlist, LEF, SPEF, Liberty and SDC per mode and corner, Gray-bus and lane-latency tables, manifest) |
+| `make -j 4 model-check` | each Liberty model against the flat routed block, within 2 ps |
 | `make picture DB=... PNG=...` | the layout picture of a stage's database |
 | `make signoff` | every stage, the whole `signoff run` and `make measure` on the same database; fails if any fails |
 
