@@ -36,14 +36,15 @@ include tools/handoff.mk
 early: gpl
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_1_gpl.odb --out build/signoff/early
 
-# The whole sign-off: every stage, the sign-off run, the own measurements and the hand-off views, each
-# run even when an earlier one fails
+# The whole sign-off: every stage, the sign-off run, the own measurements, the hand-off views and their
+# timing model check, each run even when an earlier one fails
 SIGNOFF_JOBS ?= 13
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory measure DB=$(STAGE_DIR)/6_final.odb SPEF=$(STAGE_DIR)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory -j 4 handoff || status=1; \
+	$(MAKE) --no-print-directory -j 4 model-check || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
 

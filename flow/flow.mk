@@ -32,8 +32,8 @@ GRT_INPUTS     = $(STAGE_DIR)/cts.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route_g
 ROUTE_INPUTS   = $(STAGE_DIR)/grt.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl $(SDC)
 ECO_INPUTS     = $(STAGE_DIR)/route.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(SDC)
 FINAL_INPUTS   = $(STAGE_DIR)/eco.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract.tcl \
-                 $(FLOW_DIR)/final_report.tcl $(SDC)
-VIEWS_INPUTS   = $(STAGE_DIR)/final.sum $(FLOW_DIR)/views.tcl $(SDC)
+                 $(FLOW_DIR)/final_report.tcl $(FLOW_DIR)/final_hold.tcl \
+                 $(PROJECT_ROOT)/tools/handoff_setup.tcl $(SDC)
 
 # Stream-out: the platform's cells in all three Vt flavours; the SRAMs have no layout
 PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
@@ -46,7 +46,7 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-.PHONY: synth floorplan gpl place cts grt route eco final views check-floorplan FORCE
+.PHONY: synth floorplan gpl place cts grt route eco final check-floorplan FORCE
 synth: $(STAGE_DIR)/1_synth.odb
 floorplan: $(STAGE_DIR)/2_floorplan.odb
 gpl: $(STAGE_DIR)/3_1_gpl.odb
@@ -56,7 +56,6 @@ grt: $(STAGE_DIR)/5_1_grt.odb
 route: $(STAGE_DIR)/5_route.odb
 eco: $(STAGE_DIR)/5_eco.odb
 final: $(STAGE_DIR)/6_final.gds
-views: $(STAGE_DIR)/marten_corr_slow.lib $(STAGE_DIR)/marten_corr_fast.lib
 
 $(STAGE_DIR)/synth.sum: FORCE
 	$(call content_sum,$(SYNTH_INPUTS),LAGS=$(LAGS) $(SYNTH_DONT_USE))
@@ -84,9 +83,6 @@ $(STAGE_DIR)/eco.sum: $(STAGE_DIR)/route.sum FORCE
 
 $(STAGE_DIR)/final.sum: $(STAGE_DIR)/eco.sum FORCE
 	$(call content_sum,$(FINAL_INPUTS))
-
-$(STAGE_DIR)/views.sum: $(STAGE_DIR)/final.sum FORCE
-	$(call content_sum,$(VIEWS_INPUTS))
 
 # Synthesis
 $(STAGE_DIR)/1_synth.odb: $(STAGE_DIR)/synth.sum
@@ -143,13 +139,11 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/final.sum | $(STAGE_DIR)/5_eco.odb
 	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final.log $(FLOW_DIR)/final.tcl > /dev/null
 	env EXTRACT_STAGE=6_final $(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final_extract.log $(FLOW_DIR)/extract.tcl > /dev/null
 	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final_report.log $(FLOW_DIR)/final_report.tcl > /dev/null
+	for mode in func shift; do FLOW_MODE=$$mode $(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final_hold_$$mode.log \
+	    $(FLOW_DIR)/final_hold.tcl > /dev/null || exit 1; done
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=marten_corr -rd in_def=$(STAGE_DIR)/6_final.def \
 	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(STAGE_DIR)/klayout.lyt \
 	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(STAGE_DIR)/logs/gds.log 2>&1
-
-# Timing views, one session a corner, so that neither corner's arcs leak into the other
-$(STAGE_DIR)/marten_corr_%.lib: $(STAGE_DIR)/views.sum | $(STAGE_DIR)/6_final.gds
-	VIEW_CORNER=$* $(OPENROAD_RUN) -log $(STAGE_DIR)/logs/views_$*.log $(FLOW_DIR)/views.tcl > /dev/null
 
 # Placed design against the floorplan and scan targets
 CHECK_STAGE ?= 3_place

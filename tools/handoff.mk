@@ -14,13 +14,13 @@ define handoff_need
 	@for file in $(1); do test -s $$file || { echo "handoff: missing input $$file"; exit 1; }; done
 endef
 
-.PHONY: handoff handoff-inputs handoff-copies handoff-lef handoff-gray handoff-latency handoff-manifest model-check \
+.PHONY: handoff handoff-inputs handoff-copies handoff-lef handoff-access handoff-gray handoff-latency handoff-manifest model-check \
 	$(addprefix handoff-view-,$(HANDOFF_VIEWS)) $(addprefix model-check-,$(HANDOFF_VIEWS))
 
 handoff: handoff-manifest
 
 handoff-copies handoff-lef handoff-gray handoff-latency $(addprefix handoff-view-,$(HANDOFF_VIEWS)): handoff-inputs
-handoff-manifest: handoff-copies handoff-lef handoff-gray handoff-latency $(addprefix handoff-view-,$(HANDOFF_VIEWS))
+handoff-manifest: handoff-copies handoff-lef handoff-access handoff-gray handoff-latency $(addprefix handoff-view-,$(HANDOFF_VIEWS))
 
 handoff-inputs:
 	$(call handoff_need,$(addprefix $(HANDOFF_STAGE)/,$(HANDOFF_INPUTS)))
@@ -38,6 +38,12 @@ handoff-copies:
 
 handoff-lef:
 	tclsh $(PROJECT_ROOT)/tools/handoff_lef.tcl $(HANDOFF_STAGE)/marten_corr.lef $(TECH_LEF) $(HANDOFF_DIR)/marten_corr.lef
+
+# The abstract in a trial top: every signal pin must be reached by OpenROAD's router from the die's edge
+handoff-access: handoff-lef
+	ACCESS_LEF=$(HANDOFF_DIR)/marten_corr.lef $(HANDOFF_TIME) openroad -exit -no_init -no_splash -threads 4 \
+	    -log $(HANDOFF_DIR)/logs/abstract_access.log $(PROJECT_ROOT)/tools/abstract_access.tcl > /dev/null
+	@grep '^abstract_access: PASS' $(HANDOFF_DIR)/logs/abstract_access.log
 
 # Timing model and chip-level constraints, one session for each mode and corner
 $(addprefix handoff-view-,$(HANDOFF_VIEWS)): handoff-view-%:
