@@ -9,7 +9,8 @@ RTL_DIR      ?= $(PROJECT_ROOT)/rtl
 SDC          ?= $(PROJECT_ROOT)/constraints/marten_corr.sdc
 BUILD_DIR    ?= $(PROJECT_ROOT)/build
 LAGS         ?= 56
-FLOW_THREADS ?= 8
+# Results repeat exactly only at one thread count; every full pass since the fourth ran at 10
+FLOW_THREADS ?= 10
 GPL_TIMING_DRIVEN ?= 1
 FLOW_HOME    ?= /opt/orfs/flow
 
