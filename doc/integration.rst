@@ -8,11 +8,12 @@ the north edge, and sends detections out on the east edge. What is seen at
 the ports and registers is specified in *Marten-CORR interface*, and the
 behaviour behind them in *Marten-CORR specification*.
 
-Unless a section names another run, every figure below comes from the second
-full pass, built with the flow of commit ``2e669f4``: the routed database
-``build/flow/lags40/6_final.odb`` with its extracted ``6_final.spef``, and the
-sign-off run made on it. The figures of the release database will replace
-them.
+Unless a section names another run, every figure below comes from the
+release run: ``make signoff`` in a fresh clone of commit ``e9206ef`` with an
+empty build folder (run record ``runs/release_1_0.rst``), that is the routed
+database ``build/flow/lags40/6_final.odb`` with its extracted
+``6_final.spef``, the sign-off run, the own measurements and the hand-off
+made on it.
 
 Outline and macros
 ------------------
@@ -21,8 +22,8 @@ The die is 313.2 x 157.68 um (core 311.04 x 155.52 um, 1.08 um margin). Data
 flows from west to east, so the lanes enter on the west edge and detections
 leave on the east edge. The block uses every layer up to M8. Signals are
 routed on M2 to M7, and the supply grid takes M1, M2 and M5 to M8. The LEF
-abstract blocks M1 to M8 over the whole outline, so only M9 can cross the
-block.
+abstract blocks M1 to M7 over the whole outline and M8 except around the
+supply straps, so only M9 can cross the block.
 
 .. list-table::
    :header-rows: 1
@@ -107,27 +108,29 @@ each budget shifted by that clock's insertion.
 
 The table gives the late clock arrival from the clock pin of the block, with
 the 5% late derate, measured one corner per session by
-``tools/clock_insertion``. The last column is the reference that sign-off
-takes for the port budgets: the mean over the registers of the point midway
-between early and late arrival.
+``tools/clock_insertion`` in ``make measure``. The last column is the
+reference that the port budgets count from: the nominal arrival, late and
+early, at the register that sign-off's mean-arrival rule picks, as written
+into the head of each hand-off SDC (the fourth pass's hand-off, whose
+database equals the release run's in every sign-off figure).
 
-============  ======  =========  =========  ======  =========  =========  =========
+============  ======  =========  =========  ======  =========  =========  =============
                       Registers                     SRAM pins             Budget
 Clock         Corner  mean       max        Skew    mean       max        reference
-============  ======  =========  =========  ======  =========  =========  =========
-``core_clk``  SS      295.3      319.7      41.8    302.1      312.1      273.8
-``core_clk``  FF      195.5      217.0      38.4    205.4      215.5      181.7
-``rx0_clk``   SS      69.1       71.5       16.1    83.6       83.6       63.7
-``rx0_clk``   FF      45.5       48.1       8.8     52.6       52.6       42.2
-``rx1_clk``   SS      85.1       88.1       20.7    101.5      101.5      78.7
-``rx1_clk``   FF      55.1       58.2       13.0    63.9       63.9       51.2
-``rx2_clk``   SS      88.2       93.6       20.9    105.2      105.2      81.2
-``rx2_clk``   FF      59.4       65.0       12.7    67.9       67.9       54.9
-``rx3_clk``   SS      74.8       78.8       14.3    86.2       86.2       68.9
-``rx3_clk``   FF      49.4       53.5       6.9     53.4       53.4       45.8
-``hclk``      SS      122.9      129.5      10.7                          114.5
-``hclk``      FF      78.4       84.4       9.8                           73.1
-============  ======  =========  =========  ======  =========  =========  =========
+============  ======  =========  =========  ======  =========  =========  =============
+``core_clk``  SS      296.7      322.2      42.9    301.9      308.7      246.8 / 234.3
+``core_clk``  FF      196.6      217.6      33.9    204.8      212.3      174.7 / 166.9
+``rx0_clk``   SS      69.5       71.5       15.6    84.0       84.0       52.2 / 49.2
+``rx0_clk``   FF      45.5       47.7       8.3     52.6       52.6       37.3 / 35.4
+``rx1_clk``   SS      84.7       87.3       20.0    100.9      100.9      59.6 / 56.1
+``rx1_clk``   FF      54.7       57.5       12.3    63.4       63.4       43.8 / 41.6
+``rx2_clk``   SS      91.2       97.7       23.9    110.8      110.8      66.2 / 62.1
+``rx2_clk``   FF      61.4       68.3       15.2    72.5       72.5       50.7 / 47.6
+``rx3_clk``   SS      75.7       80.2       15.4    87.6       87.6       56.5 / 53.0
+``rx3_clk``   FF      50.1       54.6       8.0     54.6       54.6       41.2 / 39.0
+``hclk``      SS      126.2      132.2      10.9                          88.0 / 83.5
+``hclk``      FF      80.0       85.5       10.2                          64.0 / 61.1
+============  ======  =========  =========  ======  =========  =========  =============
 
 Times are in ps. ``core_clk`` has 13 SRAM clock pins and each lane clock one,
 and skew is taken over every sink, SRAM clock pins included. The limits are
@@ -226,8 +229,8 @@ Clock-domain crossings
 
 All crossings are inside the block, and the chip adds no constraint for them.
 Each foreign bit enters a two-flop synchronizer, except a payload that is held
-stable under a synchronized qualifier. The sign-off crossing check of the second
-pass counted 144 crossings, each under an entry of the sign-off
+stable under a synchronized qualifier. The sign-off crossing check of the
+release run counted 144 crossings, each under an entry of the sign-off
 configuration.
 
 .. list-table::
@@ -269,17 +272,17 @@ spread between bits and 700 ps of delay.
      - Spread (ps)
      - Delay (ps)
    * - lane 0 write pointer, read pointer
-     - 5.4, 7.8
-     - 93.9, 90.5
+     - 4.6, 3.2
+     - 93.7, 86.0
    * - lane 1 write pointer, read pointer
-     - 3.2, 14.5
-     - 91.5, 99.1
+     - 3.8, 15.9
+     - 92.0, 100.7
    * - lane 2 write pointer, read pointer
-     - 63.8, 10.1
-     - 149.1, 91.1
+     - 56.9, 4.5
+     - 142.4, 87.2
    * - lane 3 write pointer, read pointer
-     - 7.0, 39.1
-     - 94.9, 171.0
+     - 5.4, 41.6
+     - 93.5, 172.7
 
 Scan
 ----
@@ -352,8 +355,8 @@ the read schedule and acquisition at the next strobe.
      - RD + 13
      - 33
 
-These come from the sign-off run of the second pass, whose testbench is that
-of commit ``b9221fe``.
+These come from the sign-off run of the release run; the hand-off's
+``lane_latency.csv`` lists each of the 20 resets.
 
 Detection stream
 ----------------
@@ -423,9 +426,8 @@ at a 10.8 um pitch (``VDD`` centred at y 9.68 + 10.8k um, ``VSS`` at
    * - M8
      - 1.6 um, horizontal, 10.8 um (the pins)
 
-The static drop below is the sign-off analysis of the third full pass
-(``runs/route_l40_run3.rst``) at TT on the testbench workload, with the block
-fed over its whole M8 pins. The limit is 2% per rail for the block's own
+The static drop below is the sign-off analysis of the release run at TT on
+the testbench workload, with the block fed over its whole M8 pins. The limit is 2% per rail for the block's own
 drop.
 
 .. list-table::
@@ -453,23 +455,81 @@ chip's budget must hold both.
 Delivered views
 ---------------
 
-``make handoff`` writes ``build/handoff`` from the routed database: the
-database, GDS, DEF, netlist, a LEF abstract, SPEF, Liberty models with
-chip-level SDCs for the modes ``func`` and ``shift`` at SS and FF, the Gray-bus
-and lane-latency tables and a manifest with each file's size and sha256.
-ASAP7 has one set of extraction rules, so the slow and fast SPEF are the same
-file. Each SDC gives the port budgets from the block's clock pins at its
-corner. ``make model-check`` compares every model with the flat routed block
-and allows 2 ps.
+``make handoff`` (part of ``make signoff``) writes ``build/handoff`` from the
+routed database. None of it is kept in the repository; a clean checkout
+rebuilds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``marten_corr.odb``, ``marten_corr.gds``, ``marten_corr.def``, ``marten_corr.v``
+     - routed database, layout, DEF and final netlist
+   * - ``marten_corr_slow.spef``, ``marten_corr_fast.spef``
+     - parasitics for each sign-off corner; ASAP7 has one set of extraction rules, so the two are the same file
+   * - ``marten_corr.lef``
+     - abstract: signal pins on M4 (west, east) and M5 (north, south), ``VDD`` and ``VSS`` on the M8 straps, obstructions on M1 to M7 and on M8 outside the straps
+   * - ``marten_corr_MODE_CORNER.lib``, ``.sdc``
+     - Liberty timing model and chip-level constraints for ``func`` and ``shift`` at SS (slow) and FF (fast), each written in a session with that one corner loaded
+   * - ``gray_buses.csv``, ``lane_latency.csv``
+     - the Gray-bus spread and delay, and the lane latency of each of the bench's 20 resets
+   * - ``MANIFEST``
+     - size and sha256 of every file, and the commit it was built from
+
+Each SDC gives the port budgets from the block's clock pins at its corner:
+the reference arrival of each clock (table in *Clocks*) is added to every
+budget and written into the file's head. The SDCs have no driving cells and
+no derates, since the chip brings its own; the models were written from the
+constraints without ``set_driving_cell``, because OpenSTA's model writer
+would count the clock port's driver into every arc.
+
+``make model-check`` (part of ``make signoff``) loads each model in OpenSTA
+with the block's port budgets and compares every port's setup, hold and
+clock-to-output figures with the flat routed block on its SPEF at the same
+mode and corner. It fails beyond 2 ps. It was seen to fail on a model
+written without parasitics. Largest difference, model minus flat block,
+over the four views, on the fourth pass's database (identical to the
+release run's in every sign-off figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Judged (setup, hold, clock-to-output)
+     - Reported only
+   * - lanes (``rxN_data``)
+     - 0.0 ps
+     -
+   * - AHB-Lite
+     - 0.7 ps
+     - output hold +11.9 ps (SS), +6.1 ps (FF)
+   * - stream (``det_*``)
+     - 0.7 ps
+     - output hold +21.2 ps (SS), +12.5 ps (FF)
+   * - strobe (``period_strobe``)
+     - 0.0 ps
+     -
+   * - scan
+     - 0.7 ps
+     - output hold +23.6 ps (SS), +14.1 ps (FF)
+   * - resets
+     -
+     - input setup +227.1 ps (SS), +165.0 ps (FF)
 
 The models are nominal. They carry no OCV, so the chip must apply its own
-derate (with the block's 5% derate, port slack at SS is up to 42 ps lower).
+derate; the block's own sign-off applies 5% early and late on cells and
+nets, and 10% on the SRAMs.
 They carry only the late clock-to-output, so hold at the outputs must use the
-block's early figures, which are up to 28 ps earlier at SS. The reset inputs'
-model arcs include the synchronizer's clock latency, which the block's own
-``set_max_delay -ignore_clock_latency`` leaves out.
+block's early figures: the reported output-hold rows above are how much
+later the model's clock-to-output is than the block's earliest. The reset
+inputs' model arcs include the synchronizer's clock latency, which the
+block's own ``set_max_delay -ignore_clock_latency`` leaves out, hence the
+reset row.
 
-In a trial top built with OpenROAD, its router found no access point on the
-abstract's signal pins (DRT-0073 on ``core_clk``), because the abstract's
-obstructions reach the pins. The abstract must be cut back around the pins,
-or the pins set back from the die edge, before the chip routes to them.
+``make handoff`` also places the abstract in a trial top
+(``tools/abstract_access.tcl``) and routes every one of the 371 signal pins
+to a port on the die's edge with OpenROAD. On the fourth pass's abstract all pins had
+an access point and detailed routing left no violation. The check stops with
+DRT-0073 on a copy of the abstract with ``core_clk`` moved under the
+obstruction. Supply connection from a chip M9 grid was not tried.

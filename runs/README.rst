@@ -105,3 +105,11 @@ as the flow reports it (taps included).
      - 0
      - 0
      - 24,304
+   * - ``release_1_0``
+     - release 1.0: GDS, SIGNOFF PASS, measurements, hand-off and model check in one ``make signoff``
+     - +13.9 (sign-off, extracted)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 24,304
