@@ -529,7 +529,7 @@ reset row.
 
 ``make handoff`` also places the abstract in a trial top
 (``tools/abstract_access.tcl``) and routes every one of the 371 signal pins
-to a port on the die's edge with OpenROAD. On the fourth pass's abstract all pins had
+to a port on the die's edge with OpenROAD. In the release run all pins had
 an access point and detailed routing left no violation. The check stops with
 DRT-0073 on a copy of the abstract with ``core_clk`` moved under the
 obstruction. Supply connection from a chip M9 grid was not tried.

@@ -138,10 +138,15 @@ Own measurements
 Hand-off and timing models
 --------------------------
 
-Not yet recorded for the release run. On the fourth pass's database, with
-the hand-off of commit ``7e09136``: the abstract routed in the trial top
-(371 of 371 signal pins with an access point, 0 violations after detailed
-routing), and ``make -j 4 model-check`` passed all four models (func and shift at SS
+In the release run, ``make -j 4 handoff`` wrote the copies, the Gray-bus and
+lane-latency tables (184 s, 268 s) and the func views at SS and FF (330 s,
+336 s), and routed the abstract in the trial top in 22 s: 371 of 371 signal
+pins with an access point, 0 violations after detailed routing. The shift
+views, the manifest and ``make model-check`` were still running when this
+record was written and are not recorded here.
+
+On the fourth pass's database, with the hand-off tools of commit
+``7e09136``, ``make -j 4 model-check`` passed all four models (func and shift at SS
 and FF) within its 2 ps tolerance. Largest model-minus-flat differences:
 inputs of every group (lanes, AHB, stream, strobe, scan) 0.0 ps; outputs
 (AHB, stream, scan) +0.7 ps setup and -0.7 ps clock-to-output. Reported and

@@ -18,11 +18,12 @@ about 124,000 cells at `LAGS` = 40.
 **Release 1.0 is commit `e9206ef`.** `make signoff` in a fresh clone of that
 commit, with an empty build folder, rebuilt the design from synthesis to GDS,
 and in the same run `signoff run` printed `SIGNOFF PASS` and the own
-measurements passed (release run, `runs/release_1_0.rst`). The run's last
-steps, the hand-off and its timing-model check, were still running when this
-record was written; their figures below are those of the fourth pass's
-identical database (same sign-off figures to the last digit and the same
-layout), and the release run's own are not yet recorded.
+measurements passed (release run, `runs/release_1_0.rst`); its hand-off
+routed the abstract in a trial top. The run's last steps, the remaining
+hand-off views and the timing-model check, were still running when this
+record was written; the model-check figures below are those of the fourth
+pass's identical database (same sign-off figures to the last digit and the
+same layout), and the release run's own are not yet recorded.
 
 Signed off: the layout in `build/handoff/marten_corr.gds` against every
 check of `signoff` in both modes (`func`, `shift`) at every corner. Not
@@ -33,7 +34,7 @@ items under *Known limitations*.
 ## Targets and results
 
 Every figure comes from the release run (`runs/release_1_0.rst`), whose
-bench is that of commit `e9206ef`, except the last two rows (see above).
+bench is that of commit `e9206ef`, except the timing-model row (see above).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -57,7 +58,7 @@ bench is that of commit `e9206ef`, except the last two rows (see above).
 | Coverage | 90% of lines and branches | 99.18% lines, 98.10% branches | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff` mutants |
 | Timing models | within 2 ps of the flat block | 4 of 4 models; largest judged difference 0.7 ps | `make model-check` on the fourth pass's database |
-| Abstract pin access | every signal pin routed in a trial top | 371 of 371, no violation | `tools/abstract_access.tcl` on the fourth pass's abstract |
+| Abstract pin access | every signal pin routed in a trial top | 371 of 371, no violation | `tools/abstract_access.tcl`, release run's hand-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff` |
 
 The IR analysis counts the specification's SRAM power (30 mW for the 13
@@ -151,9 +152,9 @@ Closed:
 - Release 1.0 (commit `e9206ef`): `SIGNOFF PASS` and the own measurements.
 
 Open:
-- The release run's hand-off and timing-model check results are not yet
+- The release run's shift views and timing-model check are not yet
   recorded (they ran on after this record; on the fourth pass's identical
-  database both passed).
+  database the check passed all four models).
 - Nothing that the sign-off judges. The known limitations above stand.
 
 ## Using it
