@@ -10,7 +10,8 @@ behaviour behind them in *Marten-CORR specification*.
 
 Unless a section names another run, every figure below comes from the
 release run: ``make signoff`` in a fresh clone of commit ``e9206ef`` with an
-empty build folder (run record ``runs/release_1_0.rst``), that is the routed
+empty build folder (run record *Release 1.0, LAGS 40: the release run*),
+that is the routed
 database ``build/flow/lags40/6_final.odb`` with its extracted
 ``6_final.spef``, the sign-off run, the own measurements and the hand-off
 made on it.
@@ -111,8 +112,7 @@ the 5% late derate, measured one corner per session by
 ``tools/clock_insertion`` in ``make measure``. The last column is the
 reference that the port budgets count from: the nominal arrival, late and
 early, at the register that sign-off's mean-arrival rule picks, as written
-into the head of each hand-off SDC (the fourth pass's hand-off, whose
-database equals the release run's in every sign-off figure).
+into the head of each hand-off SDC of the release run.
 
 ============  ======  =========  =========  ======  =========  =========  =============
                       Registers                     SRAM pins             Budget
@@ -489,8 +489,7 @@ with the block's port budgets and compares every port's setup, hold and
 clock-to-output figures with the flat routed block on its SPEF at the same
 mode and corner. It fails beyond 2 ps. It was seen to fail on a model
 written without parasitics. Largest difference, model minus flat block,
-over the four views, on the fourth pass's database (identical to the
-release run's in every sign-off figure):
+over the four views, in the release run:
 
 .. list-table::
    :header-rows: 1

@@ -2,22 +2,27 @@ Release 1.0, LAGS 40: the release run
 ======================================
 
 ``make signoff`` in a fresh clone of commit ``e9206ef`` with an empty build
-folder and an empty HOME, uninterrupted, at the flow's default of 10
-threads: synthesis to GDS, the whole ``signoff run``, the own measurements,
-the hand-off and the timing-model check, all in the one command. The flow's
-stages are those of the fourth pass (``route_l40_run4.rst``); the final stage
-adds a hold report with the fast corner alone. Stage by stage the flow's
-reports equal the fourth pass's.
+folder, uninterrupted, at the flow's default of 10 threads: synthesis to
+GDS, the whole ``signoff run``, the own measurements, the hand-off and the
+timing-model check, all in the one command, which
+ended with ``make signoff: PASS`` (exit 0) after 4 hours 9 minutes
+(2026-12-23 21:04 to 2026-12-24 01:13 UTC, 15 cores).
+
+The release commit was run twice. A first run of the same command on
+2026-12-23 passed the flow, ``signoff run`` and the own measurements, and
+was stopped with its machine while the hand-off was still writing the shift
+views; it is not counted. The run recorded here is the second, on a newly
+laid machine of the same kind. Every figure of the two runs that both
+reached is equal to the last digit, and both equal the fourth pass
+(run record *Fourth full pass, LAGS 40: scan chains by clock gate*), whose
+stages the flow keeps; the final stage adds a hold report with the fast
+corner alone.
 
 .. image:: release_1_0.png
 
 Flip-flops coloured by unit, SRAMs hatched (``make picture`` on the release
-run's ``6_final.odb``).
-
-The sign-off run and the own measurements passed. The hand-off and the
-timing-model check were still running when this record was written, so
-their section below gives the results of the same steps on the fourth pass's
-database, whose sign-off figures and layout picture are identical.
+run's ``6_final.odb``; the picture made from the second run's database is
+byte-identical to the one committed from the first).
 
 Stages
 ------
@@ -29,26 +34,29 @@ Stages
      - Time (10 threads)
      - Result
    * - synthesis, floorplan
-     - 226 s, 26 s
+     - 182 s, 24 s
      - 126,446 cells
    * - global placement, placement
-     - 2,808 s (beside a CI trial for its first 20 minutes), 107 s
+     - 2,497 s, 129 s
      - ``core_clk`` +27.8 ps at placement
    * - clock trees
-     - 539 s
+     - 593 s
      - ``core_clk`` +16.2 ps
    * - global route
-     - 665 s
+     - 697 s
      - overflow 0; ``core_clk`` -3.5 ps, TNS -6.1 ps after repair
    * - detailed route
-     - 1,768 s, 21.8 GB
+     - 1,908 s, 21.6 GB
      - 0 violations
    * - ECO
-     - 379 s extraction, 1,460 s, 25.4 GB
+     - 328 s extraction, 1,299 s, 25.7 GB
      - 25 + 184 hold buffers, rerouted to 0 violations
    * - final views, own SPEF, reports and GDS
-     - 398 s final views; 41 minutes with extraction, the reports and the GDS
+     - 364 s final views; 33 minutes with extraction, the reports and the GDS
      - func setup +13.9 ps; hold +7.0 ps in both modes with the fast corner alone
+   * - ``signoff run``, ``make measure``, ``make -j 4 handoff``, ``make -j 4 model-check``
+     - 49, 22, 9 and 8 minutes
+     - all pass (below)
 
 Sign-off
 --------
@@ -56,8 +64,8 @@ Sign-off
 ``SIGNOFF PASS marten_corr: 27 passed; not applicable: lock, frozen,
 antenna, rebuilt, levels, faults, record``. The lock is not applicable in a
 clone outside the project's workspace, which has no lock folder beside it.
-The run's figures (``figures:`` line) are the fourth pass's to the last
-digit, and so is the layout picture.
+The run's figures (``figures:`` line) are the first release run's and the
+fourth pass's to the last digit.
 
 .. list-table::
    :header-rows: 1
@@ -138,19 +146,58 @@ Own measurements
 Hand-off and timing models
 --------------------------
 
-In the release run, ``make -j 4 handoff`` wrote the copies, the Gray-bus and
-lane-latency tables (184 s, 268 s) and the func views at SS and FF (330 s,
-336 s), and routed the abstract in the trial top in 22 s: 371 of 371 signal
-pins with an access point, 0 violations after detailed routing. The shift
-views, the manifest and ``make model-check`` were still running when this
-record was written and are not recorded here.
+``make -j 4 handoff`` in the same ``make signoff`` wrote every file of the
+hand-off into ``build/handoff/`` in 9 minutes: the copies of the database,
+GDS, DEF, netlist and SPEF; the abstract; the four Liberty models and SDCs
+(func and shift at SS and FF, each view in a session with its one corner
+loaded, 272 to 284 s); the Gray-bus table (227 s) and the lane-latency table
+from the bench's reset run (176 s, 20 resets, 32.93 cycles, spread 0); and
+the manifest, whose head names commit
+``e9206ef01b8b8cb1ebcca239f7a74b7741d6b776`` and reports no difference in the
+work tree. The abstract, placed in a trial top, was routed in 18 s: 371 of
+371 signal pins with an access point, 0 violations after detailed routing.
 
-On the fourth pass's database, with the hand-off tools of commit
-``7e09136``, ``make -j 4 model-check`` passed all four models (func and shift at SS
-and FF) within its 2 ps tolerance. Largest model-minus-flat differences:
-inputs of every group (lanes, AHB, stream, strobe, scan) 0.0 ps; outputs
-(AHB, stream, scan) +0.7 ps setup and -0.7 ps clock-to-output. Reported and
-not judged: output hold, where the model carries only the late
-clock-to-output (up to +23.6 ps on scan outputs at SS), and the reset
-inputs, whose model arcs include the synchronizer's clock latency
-(+227.1 ps at SS).
+Files and sizes from the manifest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+   * - ``marten_corr.odb``, ``.gds``, ``.def``, ``.v``
+     - 374,259,361; 209,833,604; 199,969,012; 47,889,038
+   * - ``marten_corr_slow.spef``, ``marten_corr_fast.spef``
+     - 206,644,101 each (one set of extraction rules)
+   * - ``marten_corr.lef``
+     - 61,573
+   * - ``marten_corr_{func,shift}_{slow,fast}.lib``
+     - 269,614 to 270,815
+   * - ``marten_corr_{func,shift}_{slow,fast}.sdc``
+     - 80,389 to 80,445
+   * - ``gray_buses.csv``, ``lane_latency.csv``
+     - 512, 677
+
+``make -j 4 model-check`` then passed all four models within its 2 ps
+tolerance (464 to 491 s a view). Largest model-minus-flat differences, the
+same in every view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Judged: setup, hold, clock-to-output
+     - Reported, not judged
+   * - lanes (``rxN_data``), strobe (``period_strobe``)
+     - 0.0 ps (inputs only)
+     -
+   * - AHB-Lite, stream (``det_*``), scan
+     - inputs 0.0 ps; outputs +0.7 ps setup, -0.7 ps clock-to-output
+     - output hold: AHB +11.9 / +6.1 ps, stream +21.2 / +12.5 ps, scan +23.6 / +14.1 ps (SS / FF)
+   * - resets
+     -
+     - input setup +227.1 ps (SS), +165.0 ps (FF)
+
+Output hold is reported only because the model carries only the late
+clock-to-output; the reset inputs' model arcs include the synchronizer's
+clock latency. These figures equal those of the same check on the fourth
+pass's database.

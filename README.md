@@ -16,14 +16,12 @@ about 124,000 cells at `LAGS` = 40.
 ![Routed layout of release 1.0, flip-flops coloured by unit](runs/release_1_0.png)
 
 **Release 1.0 is commit `e9206ef`.** `make signoff` in a fresh clone of that
-commit, with an empty build folder, rebuilt the design from synthesis to GDS,
-and in the same run `signoff run` printed `SIGNOFF PASS` and the own
-measurements passed (release run, `runs/release_1_0.rst`); its hand-off
-routed the abstract in a trial top. The run's last steps, the remaining
-hand-off views and the timing-model check, were still running when this
-record was written; the model-check figures below are those of the fourth
-pass's identical database (same sign-off figures to the last digit and the
-same layout), and the release run's own are not yet recorded.
+commit, with an empty build folder, rebuilt the design from synthesis to GDS
+and, in the same command, `signoff run` printed `SIGNOFF PASS`, the own
+measurements passed, `make handoff` wrote every hand-off view, the abstract
+routed in a trial top and the timing-model check passed all four models:
+`make signoff: PASS` in 4 hours 9 minutes (run record *Release 1.0, LAGS 40:
+the release run*).
 
 Signed off: the layout in `build/handoff/marten_corr.gds` against every
 check of `signoff` in both modes (`func`, `shift`) at every corner. Not
@@ -33,8 +31,8 @@ items under *Known limitations*.
 
 ## Targets and results
 
-Every figure comes from the release run (`runs/release_1_0.rst`), whose
-bench is that of commit `e9206ef`, except the timing-model row (see above).
+Every figure comes from the release run of commit `e9206ef` (run record
+*Release 1.0, LAGS 40: the release run*).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -57,8 +55,8 @@ bench is that of commit `e9206ef`, except the timing-model row (see above).
 | Cells | 250,000 at most | 126,446 synthesized at `LAGS` = 40; 10,020 timing repair buffers after routing | `signoff` size, final report |
 | Coverage | 90% of lines and branches | 99.18% lines, 98.10% branches | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff` mutants |
-| Timing models | within 2 ps of the flat block | 4 of 4 models; largest judged difference 0.7 ps | `make model-check` on the fourth pass's database |
-| Abstract pin access | every signal pin routed in a trial top | 371 of 371, no violation | `tools/abstract_access.tcl`, release run's hand-off |
+| Timing models | within 2 ps of the flat block | 4 of 4 models; largest judged difference 0.7 ps | `make model-check` |
+| Abstract pin access | every signal pin routed in a trial top | 371 of 371, no violation | `tools/abstract_access.tcl` in `make handoff` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff` |
 
 The IR analysis counts the specification's SRAM power (30 mW for the 13
@@ -135,10 +133,12 @@ Closed:
   on the routed database, final views and GDS, each stage saving its
   database (`flow/`).
 - Static IR drop: the grid's M6 straps at 2.7 um and M7 straps and M8 pins
-  at 10.8 um took the drop from 2.61% to 1.00% (`runs/grid_l40_estimate.rst`
-  shows where the drop sat and the estimate that chose the grid).
+  at 10.8 um took the drop from 2.61% to 1.00% (run record *Power grid for
+  the IR drop, LAGS 40: where the drop sits* shows where the drop sat and
+  the estimate that chose the grid).
 - Hold buffers: 12,433 of the 13,311 at the tree stage were scan hops between
-  flops on different clock trees (`runs/hold_l40_analysis.rst`). With the
+  flops on different clock trees (run record *Hold buffers, LAGS 40: where
+  the tree stage's 13,311 came from*). With the
   chains stitched by clock gate first, the tree stage adds 4,109; timing
   repair buffers fell from 19,237 to 10,020 cells.
 - The final stage extracts in a session of its own and times the SPEF per
@@ -147,15 +147,15 @@ Closed:
 - `make signoff` rebuilds every stage, runs `signoff run` in full, the own
   measurements, the hand-off and the timing-model check, and fails if any
   of them fails.
-- The hand-off and its timing-model check, on the fourth pass's database;
-  the abstract routes in a trial top.
-- Release 1.0 (commit `e9206ef`): `SIGNOFF PASS` and the own measurements.
+- The hand-off (`make handoff`) and its timing-model check; the abstract
+  routes in a trial top.
+- Release 1.0 (commit `e9206ef`): one `make signoff` from a clean checkout,
+  with `SIGNOFF PASS`, the own measurements, the whole hand-off and the
+  timing-model check.
 
 Open:
-- The release run's shift views and timing-model check are not yet
-  recorded (they ran on after this record; on the fourth pass's identical
-  database the check passed all four models).
-- Nothing that the sign-off judges. The known limitations above stand.
+- Nothing that the sign-off judges. The known limitations and the checks
+  not run, listed under *Release 1.0*, stand.
 
 ## Using it
 
@@ -179,15 +179,17 @@ KLayout and Python 3 with NumPy.
 `build/` is where every stage writes; make it a link to a cache folder if you
 like. A stage reruns when its inputs' content changes.
 
-CI time: the landing of commit `33080bf` ran `.ci/run` in 899 s (15
-minutes): the bench, coverage and mutants at 8 threads beside synthesis and
-global placement at 6 threads (not timing-driven), then `signoff --early`
-and the floorplan check on that database. A run of `.ci/run` in a fresh
+CI time: the landing of commit `d28f819` ran `.ci/run` in 1,037 s (17
+minutes; that of `33080bf` took 899 s): the bench, coverage and mutants at
+8 threads beside synthesis and global placement at 6 threads (not
+timing-driven), then `signoff --early` and the floorplan check on that
+database. A run of `.ci/run` in a fresh
 clone of the release commit `e9206ef`, with an empty HOME, passed in 1,193 s
 while the release run's global placement shared the machine.
 
-`make signoff` takes about 3.5 hours on 15 cores (release run:
-`runs/release_1_0.rst`).
+`make signoff` takes about 4 hours on 15 cores (release run: 2 hours 40
+minutes to the GDS, 49 minutes of `signoff run`, 22 of measurements, 9 of
+hand-off and 8 of model check).
 
 ## Documents
 
