@@ -184,8 +184,10 @@ minutes; that of `33080bf` took 899 s): the bench, coverage and mutants at
 8 threads beside synthesis and global placement at 6 threads (not
 timing-driven), then `signoff --early` and the floorplan check on that
 database. A run of `.ci/run` in a fresh
-clone of the release commit `e9206ef`, with an empty HOME, passed in 1,193 s
-while the release run's global placement shared the machine.
+clone of commit `dc7bc2a`, with an empty HOME and the machine otherwise
+idle, passed in 1,059 s; one in a fresh clone of the release commit
+`e9206ef` passed in 1,193 s while a release run's global placement shared
+the machine.
 
 `make signoff` takes about 4 hours on 15 cores (release run: 2 hours 40
 minutes to the GDS, 49 minutes of `signoff run`, 22 of measurements, 9 of
