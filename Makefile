@@ -48,6 +48,7 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory eco-synth eco || status=1; \
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/eco1 || status=1; \
+	$(MAKE) --no-print-directory eco-bench-r10 || status=1; \
 	$(MAKE) --no-print-directory measure DB=$(ECO1_DB)/6_final.odb SPEF=$(ECO1_DB)/6_final.spef \
 	    RESET_SIM_RTL=$(abspath $(ECO1_SRC))/rtl || status=1; \
 	$(MAKE) --no-print-directory -j 4 handoff HANDOFF_STAGE=$(ECO1_DB) SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG) || status=1; \

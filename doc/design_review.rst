@@ -122,7 +122,7 @@ database. Bench runs are named by their ``+test`` argument.
      - The timing fallback named the wrong register. The choice in the step operand leaves each phase searched twice; the choice at the capture of the dwell's setting breaks centring (dwell at 200, peak at lag 25: centred from 240 the next P is 245 and the target leaves the window).
      - low
      - The fallback loads the dwell's own-setting register again, in the state before the add, from the next setting when the outcome is an acquisition step.
-     - run record *ECO 1: acquisition stepping* (slack of the adder path with the multiplexer); ``acquire`` and ``track`` (centring and track updates from the dwell's own setting, checked in every summary)
+     - run record *ECO 1: acquisition stepping* (the multiplexer on the adder's input missed setup by 48.7 ps at SS, so the ECO uses this fallback); ``acquire`` and ``track`` (centring and track updates from the dwell's own setting, checked in every summary)
    * - E3
      - ``CODE_STEP`` resets to 56, the planned ``LAGS``. At ``LAGS`` = 40 the windows [0, 39], [56, 95] and so on leave 29% of the phases unsearched, and a target at 48 is missed for the whole first sweep of 293 dwells.
      - low

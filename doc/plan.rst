@@ -467,6 +467,12 @@ setting, never from the live one: centring on a peak (the peak lag is
 relative to dwell d's window), the track updates and the step out of a lost
 track.
 
+The track control makes the acquisition step without a second input to its
+code-phase adder: in the state before the add, an acquisition step loads
+the dwell's own-setting register again from the next-setting register, and
+the add then starts from it as for every other update. The adder's input
+stays as release 1.0 timed it.
+
 Errors are in units of 1/256 sample or 1/256 bin. With peak lag k, peak bin
 b and bs = b for b < 8, else b - 16:
 

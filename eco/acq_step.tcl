@@ -103,128 +103,78 @@ global_route -start_incremental
 set old_cells [get_cells *]
 set old_nets [get_nets *]
 
-# Select: acquisition mode and no lock. The select gates drive 22 multiplexers each, and the multiplexers sit on
-# the adder's slowest input, so all are strong SLVT cells. Release 1.0's synthesis recoded the outcome register, and outcome[2] is
-# the lock flag that the centring and the mode change read; both flags are taken from their QN pins.
+# Select: the state before the add (S_DELTA = 4), acquisition mode and no lock, that is
+#   reload = state[2] & !state[1] & !state[0] & !track_mode & !(above_acq & TRACK_EN)
+# from the flags' QN pins: y = AND4(!state[1], !state[0], !track_mode, !above_acq | !TRACK_EN), reload =
+# NOR2(!state[2], !y) and its complement OR2(!state[2], !y). The path ends at the dwell's own-setting register, a
+# whole cycle away from the adder, so the cells are RVT (none of the platform's barred xp cells), and the repairs
+# buffer the two fanouts of 22.
+set state_flags {}
+foreach bit {0 1 2} {
+    lappend state_flags [db_inst "u_track.state\[$bit\]\$*"]
+}
 set mode_flag [db_inst {u_track.track_mode$*}]
-set lock_flag [db_inst {u_track.outcome[2]$*}]
-set select [new_net eco1_select]
-set select_n [new_net eco1_select_n]
-set select_gate [new_cell AND2x4_ASAP7_75t_SL eco1_step_from_next]
-connect $select_gate A [pin_net $mode_flag QN]
-connect $select_gate B [pin_net $lock_flag QN]
-connect $select_gate Y $select
-set select_n_gate [new_cell NAND2x2_ASAP7_75t_SL eco1_step_from_next_n]
-connect $select_n_gate A [pin_net $mode_flag QN]
-connect $select_n_gate B [pin_net $lock_flag QN]
-connect $select_n_gate Y $select_n
+set above_flag [db_inst {u_track.above_acq$*}]
+set track_en_flag [db_inst {u_regs.cfg_track_en$*}]
+set no_lock [new_net eco1_no_lock]
+set reload_y [new_net eco1_reload_y]
+set reload_y_n [new_net eco1_reload_y_n]
+set reload [new_net eco1_reload]
+set reload_n [new_net eco1_reload_n]
+set gate [new_cell OR2x2_ASAP7_75t_R eco1_no_lock]
+connect $gate A [pin_net $above_flag QN]
+connect $gate B [pin_net $track_en_flag QN]
+connect $gate Y $no_lock
+set gate [new_cell AND4x1_ASAP7_75t_R eco1_reload_y]
+connect $gate A [pin_net [lindex $state_flags 1] QN]
+connect $gate B [pin_net [lindex $state_flags 0] QN]
+connect $gate C [pin_net $mode_flag QN]
+connect $gate D $no_lock
+connect $gate Y $reload_y
+set gate [new_cell INVx1_ASAP7_75t_R eco1_reload_y_n]
+connect $gate A $reload_y
+connect $gate Y $reload_y_n
+set gate [new_cell NOR2x2_ASAP7_75t_R eco1_reload]
+connect $gate A [pin_net [lindex $state_flags 2] QN]
+connect $gate B $reload_y_n
+connect $gate Y $reload
+set gate [new_cell OR2x4_ASAP7_75t_R eco1_reload_n]
+connect $gate A [pin_net [lindex $state_flags 2] QN]
+connect $gate B $reload_y_n
+connect $gate Y $reload_n
+set select_cells [lrange $added 0 4]
 
-# Cells in the fan-in of a pin, back to flip-flops and ports
-proc fanin_cells {inst pin} {
-    set cells [dict create]
-    set queue [list [pin_net $inst $pin]]
-    while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || $driver eq ""} {
-            continue
-        }
-        set cell [$driver getInst]
-        if {[dict exists $cells [$cell getName]] || [[$cell getMaster] isSequential]} {
-            continue
-        }
-        dict set cells [$cell getName] 1
-        foreach iterm [$cell getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne ""} {
-                lappend queue [$iterm getNet]
-            }
-        }
-    }
-    return $cells
-}
-
-# Flip-flops in the fan-out of a cell
-proc fanout_flops {cell} {
-    set flops [dict create]
-    set seen [dict create]
-    set queue [list $cell]
-    while {[llength $queue] > 0} {
-        set cell [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$cell getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getNet] eq ""} {
-                continue
-            }
-            foreach load [[$iterm getNet] getITerms] {
-                set next [$load getInst]
-                if {[$load isOutputSignal] || [dict exists $seen [$next getName]]} {
-                    continue
-                }
-                dict set seen [$next getName] 1
-                if {[[$next getMaster] isSequential]} {
-                    dict set flops [$next getName] 1
-                } else {
-                    lappend queue $next
-                }
-            }
-        }
-    }
-    return [dict keys $flops]
-}
-
-# Base of the code-phase sum. The flops drive QN, so the multiplexer passes the inverted settings. Every load of
-# the dwell's setting, or of a buffer on it, that leads only into sum_p moves to the multiplexer's output; the
-# register's own hold feedback and its scan successor stay.
+# The dwell's own-setting register holds through AO21(A1 = INV(QN), A2 = hold, B = capture). An AO22 on the
+# inverter's input chooses the inverted next setting (next_p's QN) on reload, else the inverted own setting, so
+# that the register loads next_p on reload and holds otherwise. The inverter must feed that AO21 alone.
+set muxes {}
 for {set bit 0} {$bit < 22} {incr bit} {
     set own [db_inst "u_track.dwell_p\[$bit\]\$*"]
     set newest [db_inst "u_track.next_p\[$bit\]\$*"]
-    set own_net [pin_net $own QN]
-    set base_net [new_net eco1_code_base_n_$bit]
-    set feedback [fanin_cells $own D]
-    set loads {}
-    set nets [list $own_net]
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
-                continue
-            }
-            set load [$iterm getInst]
-            set flops [fanout_flops $load]
-            set into_sum [llength [lsearch -all -glob $flops {u_track.sum_p\\\[*}]]
-            if {[dict exists $feedback [$load getName]]} {
-                # A buffer shared by the hold feedback and the sum keeps the feedback; its sum loads move
-                if {$into_sum > 0} {
-                    if {![is_buffer $load]} {
-                        error "eco: [$load getName] serves both dwell_p\[$bit\] and the sum"
-                    }
-                    lappend nets [pin_net $load Y]
-                    lappend touched [pin_net $load Y]
-                }
-                continue
-            }
-            if {$into_sum == 0 || $into_sum != [llength $flops]} {
-                error "eco: [$load getName] on dwell_p\[$bit\] leads to [llength $flops] flops, $into_sum of them in sum_p"
-            }
-            lappend loads $iterm
-        }
+    set d_driver [[pin_net $own D] getFirstOutput]
+    set hold_gate [$d_driver getInst]
+    if {![string match AO21* [[$hold_gate getMaster] getName]]} {
+        error "eco: dwell_p\[$bit\] D is driven by [[$hold_gate getMaster] getName], not an AO21"
     }
-    if {[llength $loads] == 0} {
-        error "eco: dwell_p\[$bit\] has no load in the sum"
+    set inverter [[[$hold_gate findITerm A1] getNet] getFirstOutput]
+    set inverter [$inverter getInst]
+    set inverter_out [pin_net $inverter Y]
+    if {![string match INV* [[$inverter getMaster] getName]] || [llength [$inverter_out getITerms]] != 2} {
+        error "eco: dwell_p\[$bit\] hold input is not an inverter with one load"
     }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $base_net
+    set own_net [pin_net $inverter A]
+    if {[net_source $own_net] ne "[$own getName]/QN"} {
+        error "eco: dwell_p\[$bit\] hold inverter reads [net_source $own_net]"
     }
-    lappend touched $own_net
-    set mux [new_cell AO22x2_ASAP7_75t_SL eco1_code_base_$bit]
-    connect $mux A1 $select
+    set hold_net [new_net eco1_own_n_$bit]
+    set mux [new_cell AO22x1_ASAP7_75t_R eco1_reload_$bit]
+    connect $mux A1 $reload
     connect $mux A2 [pin_net $newest QN]
-    connect $mux B1 $select_n
+    connect $mux B1 $reload_n
     connect $mux B2 $own_net
-    connect $mux Y $base_net
+    connect $mux Y $hold_net
+    connect $inverter A $hold_net
+    lappend muxes $mux
 }
 
 # CODE_STEP bit 4 resets to 0 (LAGS = 40, not 56). Release 1.0 mapped its reset-to-one as NAND2(reset_n, hold_n);
@@ -256,8 +206,9 @@ foreach pattern {{u_regs.cfg_code_step[4]$*} {u_ahb.code_step[4]$*}} side {core 
     utl::report "eco: [$flop getName] resets to 0 through [$reset_gate getName] ($reset_source on [$gate getName]/$reset_pin)"
 }
 
-# Seed places: the multiplexers and the reset gates at the mean of the old cells on their nets, the select gates
-# between the two flags, whose weak QN pins must not drive a long wire; then legalised with every old cell locked
+# Seed places: the AO22s and the reset gates at the mean of the old cells on their nets, the five select cells at
+# the mean of the AO22s, so that the long wires are the flags' (one load each) and not the select's fan-out of 22;
+# then legalised with every old cell locked
 proc seed_place {cell from_new} {
     set xs 0
     set ys 0
@@ -282,13 +233,18 @@ proc seed_place {cell from_new} {
     }
     $cell setPlacementStatus PLACED
 }
-foreach cell [lrange $added 2 end] {
+foreach cell [concat $muxes [lrange $added end-1 end]] {
     seed_place $cell 0
 }
-foreach cell [lrange $added 0 1] {
-    lassign [$mode_flag getLocation] x0 y0
-    lassign [$lock_flag getLocation] x1 y1
-    $cell setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+set xs 0
+set ys 0
+foreach mux $muxes {
+    lassign [$mux getLocation] x y
+    incr xs $x
+    incr ys $y
+}
+foreach cell $select_cells {
+    $cell setLocation [expr {$xs / [llength $muxes]}] [expr {$ys / [llength $muxes]}]
     $cell setPlacementStatus PLACED
 }
 

@@ -78,3 +78,16 @@ eco-paths:
 	for corner in slow fast; do PROJECT_ROOT=$(PROJECT_ROOT) PATHS_DB=$(DB) PATHS_SPEF=$(SPEF) PATHS_CORNER=$$corner \
 	    PATHS_WORK=$(ECO1_BUILD)/paths/$$corner openroad -exit -no_init -threads 4 eco/eco_paths.tcl \
 	    | grep '^eco_paths:' || exit 1; done
+
+# The ECO's bench on release 1.0's RTL, where each new check must fail: the ECO's design file and configuration
+# with the RTL paths turned back to rtl/, the patched testbench and cases kept. Passes when every new check fails.
+.PHONY: eco-bench-r10
+ECO1_R10 := $(ECO1_BUILD)/r10
+eco-bench-r10: eco-src
+	mkdir -p $(ECO1_R10)
+	sed 's|"build/eco1/src/rtl/|"rtl/|' eco/design.json > $(ECO1_R10)/design.json
+	grep -q '"rtl/mc_track.v"' $(ECO1_R10)/design.json
+	sed 's|^design = .*|design = "$(ECO1_R10)/design.json"|' signoff/marten_corr_eco1.toml > $(ECO1_R10)/eco1_r10.toml
+	signoff run $(ECO1_R10)/eco1_r10.toml --only design,bench -j 8 --out build/signoff/eco1_r10 \
+	    > $(ECO1_R10)/signoff.log 2>&1; echo "signoff exit $$?" >> $(ECO1_R10)/signoff.log
+	python3 tools/eco_r10_check.py build/signoff/eco1_r10/bench $(ECO1_R10)/signoff.log

@@ -1,4 +1,4 @@
-# Cells and new connections around the ECO's multiplexers, for eco/eco_picture.py; SHOT_DB and SHOT_TXT name the files
+# Cells and new connections around the ECO's reload multiplexers, for eco/eco_picture.py; SHOT_DB and SHOT_TXT name the files
 read_db $::env(SHOT_DB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -7,10 +7,10 @@ proc um {value} {
     return [expr {$value / $::dbu}]
 }
 
-# Window: the select and the multiplexers, with a margin
+# Window: the select (eco1_no_lock, eco1_reload*) and the AO22s, with a margin; the reset gates lie elsewhere
 set boxes {}
 foreach inst [$block getInsts] {
-    if {[string match eco1_code_base_* [$inst getName]] || [string match eco1_step_* [$inst getName]]} {
+    if {[string match eco1_reload* [$inst getName]] || [string match eco1_no_lock [$inst getName]]} {
         lappend boxes [$inst getBBox]
     }
 }

@@ -1,8 +1,7 @@
-diff --git a/rtl/marten_corr.v b/rtl/marten_corr.v
-index bba3127..a255e05 100644
+diff -ruN a/rtl/marten_corr.v b/rtl/marten_corr.v
 --- a/rtl/marten_corr.v
 +++ b/rtl/marten_corr.v
-@@ -387,7 +387,7 @@ module marten_corr #(
+@@ -387,7 +387,7 @@
      wire [31:0] link_rdata;
      wire        core_in_reset;
  
@@ -11,7 +10,7 @@ index bba3127..a255e05 100644
          .hclk          (hclk),
          .hresetn       (hresetn),
          .hsel          (hsel),
-@@ -410,7 +410,7 @@ module marten_corr #(
+@@ -410,7 +410,7 @@
          .core_in_reset (core_in_reset)
      );
  
@@ -20,8 +19,7 @@ index bba3127..a255e05 100644
          .clk                   (core_clk),
          .rst                   (core_rst),
          .link_req              (link_req),
-diff --git a/rtl/mc_ahb_slave.v b/rtl/mc_ahb_slave.v
-index aacb0f3..e884cc2 100644
+diff -ruN a/rtl/mc_ahb_slave.v b/rtl/mc_ahb_slave.v
 --- a/rtl/mc_ahb_slave.v
 +++ b/rtl/mc_ahb_slave.v
 @@ -5,7 +5,9 @@
@@ -35,7 +33,7 @@ index aacb0f3..e884cc2 100644
      input  wire        hclk,
      input  wire        hresetn,
      input  wire        hsel,
-@@ -53,6 +55,9 @@ module mc_ahb_slave (
+@@ -53,6 +55,9 @@
      reg [2:0]  shift;
      reg [5:0]  release_delay;
      reg [13:0] code_step;
@@ -45,7 +43,7 @@ index aacb0f3..e884cc2 100644
      reg [31:0] acq_threshold;
      reg [31:0] track_threshold;
      reg [31:0] det_threshold;
-@@ -256,7 +261,7 @@ module mc_ahb_slave (
+@@ -256,7 +261,7 @@
          if (!hresetn) begin
              shift <= 3'd0;
              release_delay <= 6'd18;
@@ -54,8 +52,7 @@ index aacb0f3..e884cc2 100644
              acq_threshold <= 32'h0010_0000;
              track_threshold <= 32'h0008_0000;
              det_threshold <= 32'h0010_0000;
-diff --git a/rtl/mc_core_regs.v b/rtl/mc_core_regs.v
-index 6af8748..135044b 100644
+diff -ruN a/rtl/mc_core_regs.v b/rtl/mc_core_regs.v
 --- a/rtl/mc_core_regs.v
 +++ b/rtl/mc_core_regs.v
 @@ -4,7 +4,9 @@
@@ -69,7 +66,7 @@ index 6af8748..135044b 100644
      input  wire        clk,
      input  wire        rst,
      input  wire        link_req,
-@@ -66,6 +68,9 @@ module mc_core_regs (
+@@ -66,6 +68,9 @@
      localparam C_SHIFT = 0;
      localparam C_RELEASE_DELAY = 1;
      localparam C_CODE_STEP = 2;
@@ -79,7 +76,7 @@ index 6af8748..135044b 100644
      localparam C_ACQ_THRESHOLD = 3;
      localparam C_TRACK_THRESHOLD = 4;
      localparam C_DET_THRESHOLD = 5;
-@@ -259,7 +264,7 @@ module mc_core_regs (
+@@ -259,7 +264,7 @@
              restart_cmd <= 1'b0;
              cfg_shift <= 3'd0;
              cfg_release_delay <= 6'd18;
@@ -88,43 +85,46 @@ index 6af8748..135044b 100644
              cfg_acq_thr <= 32'h0010_0000;
              cfg_track_thr <= 32'h0008_0000;
              cfg_det_thr <= 32'h0010_0000;
-diff --git a/rtl/mc_track.v b/rtl/mc_track.v
-index a11e526..98f8fbb 100644
+diff -ruN a/rtl/mc_track.v b/rtl/mc_track.v
 --- a/rtl/mc_track.v
 +++ b/rtl/mc_track.v
-@@ -1,7 +1,10 @@
+@@ -1,7 +1,11 @@
  // Search and track control.
  // Each dwell result is checked against the current mode epoch and, if it is
 -// current, turned into the next code phase and NCO word, always starting from
 -// the setting that the dwell itself ran with. A short sequencer compares the
 +// current, turned into the next code phase and NCO word. An acquisition step
 +// starts from the newest setting, the one in the next-setting register (the
-+// setting of the dwell in flight); centring on a peak, the track updates and
-+// the step that a loss of lock makes start from the setting that the dwell
-+// itself ran with. A short sequencer compares the
++// setting of the dwell in flight): the dwell's own-setting register is loaded
++// from it again in the state before the add. Centring on a peak, the track
++// updates and the step that a loss of lock makes start from the setting that
++// the dwell itself ran with. A short sequencer compares the
  // peak with the thresholds, runs the shared divider for the code and the
  // frequency fractions, and then forms and adds the correction. A restart
  // overrides everything and aborts a computation in progress.
-@@ -139,6 +142,13 @@ module mc_track #(
+@@ -139,6 +143,11 @@
      wire acq_lock = !track_mode && above_acq && cfg_track_en;
      wire track_lost = track_mode && below_track && loss_next >= {1'b0, loss_limit};
  
-+    // Base of the code-phase sum: the newest setting for an acquisition step (no peak over the threshold,
-+    // or a peak with TRACK_EN clear), else the dwell's own. The lock test is a negated compare, so that
-+    // synthesis reads the outcome's lock flag alone and keeps release 1.0's two outcome flops.
-+    wire        lock_outcome = outcome == OUT_LOCK;
-+    wire        step_from_next = !track_mode && !lock_outcome;
-+    wire [21:0] sum_base = step_from_next ? next_p : dwell_p;
++    // An acquisition step (no peak over the threshold, or a peak with TRACK_EN clear) starts from the newest
++    // setting: acquisition mode and not a lock. The loss-of-lock step is taken in track mode and keeps the
++    // dwell's own setting.
++    wire step_from_next = !track_mode && !acq_lock;
 +
      // Sequencer
      always @(posedge clk) begin
          if (rst) begin
-@@ -238,7 +248,7 @@ module mc_track #(
+@@ -193,6 +202,13 @@
+             dwell_p <= rec_p;
+             dwell_f <= rec_f;
          end
- 
-         if (state == S_ADD_LOW) begin
--            sum_p <= dwell_p + delta_p;
-+            sum_p <= sum_base + delta_p;
-             sum_f_low <= {1'b0, dwell_f[15:0]} + {1'b0, delta_f[15:0]};
-         end
++
++        // In the state before the add, an acquisition step loads the dwell's own setting again from the
++        // next-setting register, so that the add below starts from the setting of the dwell in flight. The
++        // multiplexer on the adder's input that this stands in for had no room at the slow corner.
++        if (state == S_DELTA && step_from_next) begin
++            dwell_p <= next_p;
++        end
      end
+ 
+     // Threshold compares and error terms

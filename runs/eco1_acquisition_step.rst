@@ -11,15 +11,40 @@ this record gives the plan, the netlist change and the runs.
 Plan
 ----
 
-The patched RTL (``eco/rtl.patch``) puts a multiplexer on the dwell-setting
-input of the 22-bit code-phase sum in ``mc_track``. Its select is
-"acquisition mode and not a lock". Release 1.0's synthesis recoded the
-outcome register into two flags, and ``u_track.outcome[2]`` is the lock flag
-that the centring and the mode change read. The patched RTL writes the lock
-test as a negated compare, so that the resynthesis keeps the same two flags:
-written as ``outcome != OUT_LOCK`` it gave four one-hot flags, and the
-``equiv`` check then found 44 registers whose next states it could not
-match. Both flags are available inverted at the flip-flops' QN pins.
+The plan first put a multiplexer on the dwell-setting input of the 22-bit
+code-phase sum in ``mc_track``, with the select "acquisition mode and not a
+lock" (runs 1 to 5 below). Release 1.0's slowest path through ``dwell_p``
+into ``sum_p`` had 125.4 ps of setup slack at SS (``u_track.dwell_p[4]`` to
+``u_track.sum_p[21]``, sign-off parasitics, read with the slow corner
+alone), which looked like room for one AO22 and the select. It was not: the
+select's fan-out of 22 over about 45 um comes from the outcome flag one
+cycle before the add, and the best of five runs missed setup at SS by
+48.7 ps after extraction (run 5). That slack decided the fallback of the
+specification (section *Search and track control*; review row E2), which the
+patched RTL (``eco/rtl.patch``) now gives:
+
+- In the state before the add (``S_DELTA``), an acquisition step loads the
+  dwell's own-setting register ``dwell_p`` again from the next-setting
+  register ``next_p``: ``if (state == S_DELTA && step_from_next) dwell_p <=
+  next_p``, with ``step_from_next = !track_mode && !acq_lock``. The add in
+  ``S_ADD_LOW`` is release 1.0's ``dwell_p + delta_p``, so the adder's path
+  is untouched. ``next_p`` does not change between ``S_DELTA`` and the add,
+  and ``outcome`` is a lock in ``S_ADD_LOW`` exactly when ``acq_lock`` held
+  in ``S_DELTA``, so the sum is the one the multiplexer gave. The ECO's
+  bench (20 of 20 items, ``acquisition_dwells_to_centre`` 6) passed on this
+  RTL as on the multiplexer's.
+- Release 1.0 mapped ``dwell_p``'s hold as AO21(A1 = INV(QN), A2 = hold,
+  B = capture) on every bit. The ECO puts an AO22 on the inverter's input:
+  the inverted next setting (``next_p``'s QN) on reload, else the inverted
+  own setting, so the register loads ``next_p`` on reload and holds
+  otherwise. In ``S_DELTA`` the capture term is 0 and the hold term 1, so the
+  AO21 passes the AO22's choice. The script checks on each bit that the
+  inverter feeds that AO21 alone and reads ``dwell_p``'s QN (directly or by
+  a buffer).
+- The select is decoded from the flags' QN pins: ``state`` is binary in
+  release 1.0's netlist (``S_DELTA`` = 4), so reload = state[2] and not
+  state[1] and not state[0] and not ``track_mode`` and not (``above_acq``
+  and ``TRACK_EN``).
 
 .. list-table::
    :header-rows: 1
@@ -27,17 +52,19 @@ match. Both flags are available inverted at the flip-flops' QN pins.
    * - Change
      - New cells
      - Nets routed again
-   * - select and its complement from ``track_mode`` and ``outcome[2]`` (QN)
-     - 1 AND2, 1 NAND2
-     - 4 (two new, the two flags' QN nets)
-   * - multiplexer per bit: AO22 of ``next_p`` and ``dwell_p`` (both QN). The
-       loads of ``dwell_p`` that lead only into ``sum_p`` move to its output;
-       the register's own hold feedback and its scan successor stay. Where a
-       buffer on ``dwell_p`` serves both the feedback and the sum, its sum
-       loads move and the buffer stays.
+   * - reload and its complement from ``u_track.state[2:0]``,
+       ``track_mode``, ``above_acq`` and ``u_regs.cfg_track_en`` (QN):
+       y = AND4(!state[1], !state[0], !track_mode, OR2(!above_acq,
+       !TRACK_EN)), reload = NOR2(!state[2], INV(y)), reload_n =
+       OR2(!state[2], INV(y))
+     - 1 OR2, 1 AND4, 1 INV, 1 NOR2, 1 OR2 (RVT; no cell of the
+       platform's barred ``xp`` sizes)
+     - 11 (five new, six flags' QN nets)
+   * - per bit, AO22(reload, ``next_p`` QN, reload_n, ``dwell_p`` QN) into
+       the hold inverter of ``dwell_p``
      - 22 AO22
-     - 66 (22 new outputs, 22 ``dwell_p`` and 22 ``next_p`` nets), and the
-       output of each shared buffer
+     - 66 (22 new outputs, 22 ``dwell_p`` QN or buffer nets that lose the
+       inverter, 22 ``next_p`` QN nets)
    * - ``CODE_STEP`` bit 4 resets to 0 in ``u_regs`` and ``u_ahb``: release
        1.0 mapped the reset-to-one as NAND2(reset_n, hold_n), and an AND2
        with reset_n behind it gives reset-to-zero
@@ -45,22 +72,70 @@ match. Both flags are available inverted at the flip-flops' QN pins.
      - 6 (two new D nets, the old D nets and the two reset nets)
    * - repair of the new paths, if needed (old cells and nets are
        ``dont_touch`` during the repair)
-     - up to 14 buffers
-     - up to 70
+     - up to 11 buffers
+     - up to 60
 
-The goals of the ECO's sign-off follow from this table: at most 40 cells
-added, at most 150 nets rerouted (76 planned and the shared buffers'
-outputs, the rest for repairs and for nets that the router moves beside
+The goals of the ECO's sign-off follow from this table and were set before
+the first run: at most 40 cells added, at most 150 nets rerouted (83
+planned, the rest for repairs and for nets that the router moves beside
 them), no old cell moved, and ``bench_acquisition_dwells_to_centre`` at most
 k + 3 = 6 for a target k = 3 windows from ``CODE_PHASE_INIT``.
 
-The multiplexer costs the adder's path one AO22 and the select's fan-out of
-22. Release 1.0's slowest path through ``dwell_p`` into ``sum_p`` had
-125.4 ps of setup slack at SS (``u_track.dwell_p[4]`` to
-``u_track.sum_p[21]``, sign-off parasitics, read with the slow corner
-alone), which leaves room for both. The fallback of the plan (loading
-``dwell_p`` a second time from ``next_p`` before the add) is therefore not
-used.
+The reload path starts at the flags and ends at ``dwell_p``'s D pins a
+whole cycle later, with none of the adder in it. At placement, before
+routing (new nets estimated, old nets on release 1.0's parasitics), its
+slowest path at SS had 293.0 ps of slack and the ``CODE_STEP`` reset gate's
+249.8 ps; hold through the new cells at FF was at least 48.1 ps (run 7).
+
+New bench checks on release 1.0's RTL
+-------------------------------------
+
+``make eco-bench-r10`` runs the ECO's bench (patched testbench and cases)
+with the RTL paths of the ECO's design file turned back to release 1.0's
+``rtl/``, and ``tools/eco_r10_check.py`` passes only if each new check
+fails there with its own line. On commit of this record it printed
+``SIGNOFF FAIL`` for the bench (15 of 20 items) and these lines, one for
+each new check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Failure line on release 1.0's RTL
+   * - ``ahb``
+     - ``CODE_STEP reset value, LAGS: 018 reads 00000038, expected
+       00000028 (mask 00003fff)``
+   * - ``acquire`` (``TRACK_EN`` set, target present)
+     - ``acquisition dwells 2 and 3 at P 00f000 and 00f000 (F 00020000,
+       00020000), expected CODE_STEP 40 apart``
+   * - ``acquire``
+     - ``FIGURE acquisition_dwells_to_centre 8`` and ``window centred at
+       dwell 8 on a target 3 windows from CODE_PHASE_INIT, expected dwell
+       6``
+   * - ``loss`` (loss of lock)
+     - ``acquisition dwells 8 and 9 after a loss of lock at P 1baa00 and
+       1baa00, expected CODE_STEP 40 apart``
+   * - ``loss`` (restart)
+     - ``acquisition dwells 14 and 15 after a restart at P 1f9200 and
+       1f9200, expected CODE_STEP 40 apart``
+   * - ``reacquire`` (core reset, dwells without a peak)
+     - ``acquisition dwells 2 and 3 at P 180900 and 180900 (F 00000000,
+       00000000), expected CODE_STEP 40 apart``
+   * - ``sweep`` (``TRACK_EN`` clear, targets present)
+     - ``acquisition dwells 2 and 3 at P 003800 and 003800 (F 00020000,
+       00020000), expected CODE_STEP 40 apart``
+   * - ``sweep`` (reset value)
+     - ``CODE_STEP reads 56 after reset, expected its reset value LAGS =
+       40`` and ``no acquisition window of the case's 9 dwells held the
+       target at 48``
+
+The checker was seen to fail on a bad input: given the logs of the ECO's
+bench on the patched RTL (where every item passes), it printed ``FAIL 11 of
+11 expectations not met`` and exited 1.
+
+The centring and track checks (the first centred dwell from the dwell's own
+setting, the track updates in every summary) pass on both RTLs, as they
+should: the change leaves them alone.
 
 Runs of the ECO stage
 ---------------------
@@ -114,9 +189,25 @@ taught one fix that is now in ``eco/acq_step.tcl`` or the RTL patch.
        ``sum_p``; hold +8.3 ps in both modes with the fast corner alone.
        Moving the select gates beside the flags gained only 1.8 ps over run
        4, so the long select wires, not the flags' QN load, cost the most.
-     - open: the plan's fallback (loading ``dwell_p`` again from ``next_p``
-       before the add, which takes the select off the adder's path) or a
-       buffered select tree is next
+     - the specification's fallback (see *Plan*): the reload of
+       ``dwell_p`` from ``next_p`` in ``S_DELTA``, which takes the select
+       off the adder's path; the RTL patch changed with it
+   * - 6
+     - the fallback, with the five select cells seeded at the mean of the
+       old cells on their nets. The AND4 and its inverter landed far apart
+       (the inverter was seeded before its loads were placed), and the
+       AND4x1 drove 48.4 fF: -607.7 ps at placement on the reload path.
+       Stopped before routing. (A start before it, with a NAND4xp75, was
+       stopped at once: the platform bars the ``xp`` cells.)
+     - the select cells seeded at the mean of the 22 AO22s, so that the
+       long wires are the flags' single loads
+   * - 7
+     - 29 cells, none from the repairs, 83 nets, 0 violations; the stage
+       took 774 s and 24.1 GB. Reload path at placement +293.0 ps, after
+       routing on global-route estimates +218.3 ps (``u_track.above_acq``
+       to ``u_track.dwell_p[21]``); the ``CODE_STEP`` reset gates +249.8 ps
+       and +879.4 ps. Final figures: see *Timing of the changed paths*.
+     - none needed
 
 Not run yet: ``signoff run`` of ``marten_corr-eco1`` on the ECO's database
 (``equiv`` and ``rtl`` passed on the netlist of run 1's edits with the

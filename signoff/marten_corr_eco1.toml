@@ -16,7 +16,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["FILLER*"]
 reason = "fillers are removed before the new cells are placed and filled in again around them"
 
-# ECO 1 plan: 26 logic cells and about 80 nets, with room for repair buffers
+# ECO 1 plan (the fallback): 29 logic cells (5 select, 22 AO22, 2 reset gates) and 83 nets, with room for repair buffers
 [[goal]]
 figure = "cells_added"
 max = 40
