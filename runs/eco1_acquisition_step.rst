@@ -87,6 +87,21 @@ routing (new nets estimated, old nets on release 1.0's parasitics), its
 slowest path at SS had 293.0 ps of slack and the ``CODE_STEP`` reset gate's
 249.8 ps; hold through the new cells at FF was at least 48.1 ps (run 7).
 
+Bench, coverage and mutants on the patched copy
+-----------------------------------------------
+
+``signoff run signoff/marten_corr_eco1.toml --only
+lock,design,bench,coverage,mutants -j 4`` on commit ``1c2394f`` (the RTL of
+the fallback) printed ``SIGNOFF PARTIAL`` with every run group passing:
+bench 20 of 20 items (``acquisition_dwells_to_centre`` 6, samples per cycle
+1.0, report latency 3,715 cycles, lane latency 32.93 cycles with no
+spread), coverage 99.18% of lines and 98.10% of branches, mutants 29 of 30
+(96.7%) and 17 of 20 in control (85%). The four survivors are release 1.0's
+(mutants 4, 90, 94 and 110, in the FFT, a lane's write address, the
+schedule's read load and the FFT's X-even queue; README, known
+limitations); none lies in the changed logic of ``mc_track`` or the
+register files.
+
 New bench checks on release 1.0's RTL
 -------------------------------------
 
