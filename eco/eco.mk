@@ -33,7 +33,7 @@ eco-synth: eco-src
 
 # The ECO stage: release 1.0's 6_final.odb and its parasitics in, the ECO's 5_eco.odb out
 ECO1_INPUTS       = $(STAGE_DIR)/final.sum eco/acq_step.tcl $(FLOW_DIR)/common.tcl $(SDC)
-ECO1_FINAL_INPUTS = $(ECO1_STAGE)/eco.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract.tcl \
+ECO1_FINAL_INPUTS = $(ECO1_STAGE)/eco.sum eco/net_names.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract.tcl \
                    $(FLOW_DIR)/final_report.tcl $(FLOW_DIR)/final_hold.tcl $(PROJECT_ROOT)/tools/handoff_setup.tcl $(SDC)
 ECO1_RUN          = env STAGE_DIR=$(abspath $(ECO1_STAGE)) $(OPENROAD_RUN)
 
@@ -53,8 +53,10 @@ $(ECO1_STAGE)/5_eco.odb: $(ECO1_STAGE)/eco.sum | $(STAGE_DIR)/6_final.gds
 	/usr/bin/time -f "eco1 %e s %M kB" -o $(ECO1_STAGE)/logs/eco1.time \
 	env ECO_START=$(STAGE_DIR) $(ECO1_RUN) -log $(ECO1_STAGE)/logs/eco1.log eco/acq_step.tcl > $(ECO1_STAGE)/logs/eco1.out 2>&1
 
-# Final views as release 1.0's, from the ECO's database
+# Final views as release 1.0's, from the ECO's database, once no net shares a cell's name
 $(ECO1_STAGE)/6_final.gds: $(ECO1_STAGE)/final.sum | $(ECO1_STAGE)/5_eco.odb
+	env STAGE_DIR=$(abspath $(ECO1_STAGE)) openroad -exit -no_init -log $(ECO1_STAGE)/logs/net_names.log eco/net_names.tcl \
+	    | grep '^eco_net_names:'; test $${PIPESTATUS[0]} -eq 0
 	/usr/bin/time -f "final %e s %M kB" -o $(ECO1_STAGE)/logs/final.time \
 	$(ECO1_RUN) -log $(ECO1_STAGE)/logs/final.log $(FLOW_DIR)/final.tcl > /dev/null
 	env EXTRACT_STAGE=6_final $(ECO1_RUN) -log $(ECO1_STAGE)/logs/final_extract.log $(FLOW_DIR)/extract.tcl > /dev/null
