@@ -221,10 +221,78 @@ taught one fix that is now in ``eco/acq_step.tcl`` or the RTL patch.
        took 774 s and 24.1 GB. Reload path at placement +293.0 ps, after
        routing on global-route estimates +218.3 ps (``u_track.above_acq``
        to ``u_track.dwell_p[21]``); the ``CODE_STEP`` reset gates +249.8 ps
-       and +879.4 ps. Final figures: see *Timing of the changed paths*.
+       and +879.4 ps. Run 7 was made on release 1.0's database of an
+       earlier build; the release run (run 8) repeats it on the database
+       rebuilt there.
      - none needed
 
-Not run yet: ``signoff run`` of ``marten_corr-eco1`` on the ECO's database
-(``equiv`` and ``rtl`` passed on the netlist of run 1's edits with the
-nets renamed, before placement), the own measurements, the hand-off and the
-model check of the ECO, and the release run.
+   * - 8
+     - the release run's ECO (run record *Release 1.1: the release run*),
+       on release 1.0's database rebuilt in that run: 29 cells, none from
+       the repairs, 83 nets, 0 violations after detailed routing; 1,068 s,
+       25.4 GB. The first final steps wrote a netlist in which five select
+       nets had their driving gate's name (``eco1_no_lock``,
+       ``eco1_reload_y``, ``eco1_reload_y_n``, ``eco1_reload``,
+       ``eco1_reload_n``), as in run 1, and the ECO's sign-off run stopped
+       in ``rtl``, ``structure``, ``crossings`` and ``equiv`` on
+       ``Cannot add cell `\eco1_no_lock' because a signal with the same
+       name was already created``.
+     - ``eco/net_names.tcl`` renames each ``eco1_*`` net that shares an
+       instance's name to ``NAME_net`` in ``5_eco.odb`` before release
+       1.0's final steps, and fails if any net still shares an instance's
+       name (seen to fail on a copy with a net renamed to a flop's name).
+       ``eco/acq_step.tcl`` keeps its names, so that the stage's database
+       is the one already routed; only the final steps ran again.
+
+Timing of the changed paths
+---------------------------
+
+``make eco-paths`` times the changed endpoints one corner a session, on a
+database and its SPEF: the code-phase sum (``sum_p``, 44 endpoints, D and
+scan inputs), ``CODE_STEP`` bit 4 on both sides (4) and the setting
+registers ``next_p`` and ``dwell_p`` (88), and every path through a new
+cell. Before: release 1.0's ``6_final.odb`` and ``6_final.spef`` as the
+release run rebuilt them. After: the ECO's, from the same run's first final
+steps (the renaming of five nets after it changes no wire).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS, before
+     - Setup at SS, after
+     - Hold at FF, before
+     - Hold at FF, after
+   * - into ``sum_p``
+     - +81.9 ps
+     - +82.2 ps
+     - +14.5 ps
+     - +15.9 ps
+   * - into ``CODE_STEP`` bit 4
+     - +304.6 ps
+     - +228.7 ps (through the new reset gate)
+     - +15.9 ps (scan input)
+     - +15.9 ps (scan input)
+   * - into ``next_p`` and ``dwell_p``
+     - +199.9 ps
+     - +135.3 ps (``u_track.state[0]`` to ``next_p[20]``, an old path)
+     - +14.8 ps (scan input)
+     - +15.0 ps (scan input)
+   * - through the new cells
+     - (none)
+     - +228.7 ps (reset gate); the reload path's worst is at least that
+     - (none)
+     - +48.7 ps (``next_p[3]`` through its AO22 to ``dwell_p[3]``)
+
+In the stage, with the new nets estimated and the old ones on their
+extracted parasitics: reload path +291.9 ps at placement
+(``u_regs.cfg_track_en`` to ``u_track.dwell_p[21]``) and +218.8 ps after
+routing on global-route estimates (``u_track.above_acq`` to
+``dwell_p[21]``); ``CODE_STEP`` reset gates +250.7 ps and +778.6 ps at
+placement; hold through the new cells at least +48.2 ps at placement and
++53.7 ps after routing. The setup into ``next_p[20]``, a register that the ECO does not
+touch, moved from +199.9 to +135.3 ps: the path starts at
+``u_track.state[0]``, whose QN net now also drives the select's AND4 (the
+path's cell delays were not read further). ``core_clk``'s worst setup path
+of the whole block is +22.7 ps before and after (the ECO's final report).
+
