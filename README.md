@@ -189,13 +189,16 @@ Closed:
   the release 1.1 configuration.
 
 Open:
-- Release 1.1 is not signed off. The ECO's setup timing on the changed
-  path misses by 48.7 ps at SS (`signoff/pending`; fifth ECO run, run
-  record *ECO 1: acquisition stepping*), the plan's fallback is next (run record *ECO 1: acquisition stepping*), its
-  whole `signoff run marten_corr-eco1` has not been made, and the release
-  run of `make signoff` from a fresh clone beside the project's checkout
-  (so that `lock` is judged) has not been made. No release 1.1 commit is
-  named yet.
+- Release 1.1 is not signed off yet. Its release run (run record *Release
+  1.1: the release run*) rebuilt release 1.0 from commit `1c2394f` in a
+  fresh clone beside the project's checkout and signed it off with the lock
+  judged (`SIGNOFF PASS marten_corr`). Its ECO's first final steps wrote a
+  netlist that the ECO's sign-off could not read (five nets named as their
+  gates); commit `e02c035` renames those nets before the final steps, which
+  ran again in the same clone. The ECO's sign-off run, the own
+  measurements, the hand-off and the model check on the ECO's database were
+  running at the commit of this README. One uninterrupted `make signoff`
+  of a single commit for release 1.1 has not been made.
 - The known limitations and the checks not run, listed under *Release
   1.0*, stand for release 1.0.
 
@@ -218,14 +221,17 @@ KLayout and Python 3 with NumPy.
 | `make picture DB=... PNG=...` | the layout picture of a stage's database |
 | `make eco-src`, `make eco-synth`, `make eco` | the patched copy of the sources, its synthesis, and the ECO stage with release 1.0's final steps into `build/eco1/stage/` |
 | `make eco-paths DB=... SPEF=...`, `make eco-picture PNG=...` | setup at SS and hold at FF of the changed paths; the picture of the ECO's area |
+| `make eco-bench-r10` | the ECO's bench on release 1.0's RTL; passes only if each new check fails there |
 | `make signoff` | release 1.0's stages and `signoff run`, the ECO and its `signoff run`, then `make measure`, `make handoff` and `make model-check` on the ECO's database; fails if any fails |
 
 `build/` is where every stage writes; make it a link to a cache folder if you
 like. A stage reruns when its inputs' content changes.
 
-A trial of `.ci/run` in a fresh clone of commit `5e631d7` (the ECO's bench
-added), with an empty HOME, passed in 1,153 s while an ECO stage shared the
-machine.
+A trial of `.ci/run` in a fresh clone of commit `1c2394f` (the ECO's
+fallback RTL), with an empty HOME and at the lowest scheduling priority,
+passed in 1,323 s while the release run's global placement shared the
+machine; one of commit `5e631d7` (the ECO's bench added) passed in 1,153 s
+while an ECO stage shared the machine.
 
 CI time: the landing of commit `d28f819` ran `.ci/run` in 1,037 s (17
 minutes; that of `33080bf` took 899 s): the bench, coverage and mutants at
