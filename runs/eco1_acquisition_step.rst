@@ -247,6 +247,14 @@ taught one fix that is now in ``eco/acq_step.tcl`` or the RTL patch.
 Timing of the changed paths
 ---------------------------
 
+.. image:: eco1_area.png
+
+The ECO's area in the release run's ECO database (``make eco-picture``):
+other cells grey, the ``next_p`` and ``dwell_p`` flops magenta, the 27 new
+cells of the select and the AO22s red, and each new connection a blue line
+from pin to pin (straight lines, not the routed wires). The two
+``CODE_STEP`` reset gates lie beside their flops, outside the window.
+
 ``make eco-paths`` times the changed endpoints one corner a session, on a
 database and its SPEF: the code-phase sum (``sum_p``, 44 endpoints, D and
 scan inputs), ``CODE_STEP`` bit 4 on both sides (4) and the setting

@@ -13,8 +13,6 @@ gds = "build/eco1/stage/6_final.gds"
 [frozen]
 start = "build/flow/lags40/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "fillers are removed before the new cells are placed and filled in again around them"
 
 # ECO 1 plan (the fallback): 29 logic cells (5 select, 22 AO22, 2 reset gates) and 83 nets, with room for repair buffers
 [[goal]]
