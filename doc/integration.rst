@@ -33,6 +33,40 @@ sites, the nets they touch routed again, every old cell, the clock trees,
 the ports, the pins and the outline as they were. The views are rebuilt
 from the ECO's database, with the same names and formats.
 
+Release 1.1's hand-off comes from its release run (run record *Release
+1.1: the release run*), which rebuilt release 1.0's database from the same
+scripts before the ECO. On that machine detailed routing gave a slightly
+different layout from release 1.0's release run, so release 1.1's figures
+are not release 1.0's plus the ECO. Where they differ from the figures in
+the sections below, release 1.1's are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (release run)
+     - Release 1.1 (release run)
+   * - ``core_clk`` insertion at SS, mean and max; skew
+     - 296.7, 322.2 ps; 42.9 ps
+     - 296.9, 322.3 ps; 42.5 ps
+   * - ``core_clk`` insertion at FF, mean and max; skew
+     - 196.6, 217.6 ps; 33.9 ps
+     - 196.8, 217.9 ps; 33.9 ps
+   * - Gray buses, largest spread and delay
+     - 56.9 ps, 172.7 ps
+     - 56.7 ps, 173.2 ps
+   * - Lane latency (bench, 20 resets)
+     - 32.93 cycles, spread 0
+     - 32.93 cycles, spread 0
+   * - Netlist, DEF, GDS (bytes)
+     - 47,889,038; 199,969,012; 209,833,604
+     - 47,866,089; 200,133,891; 210,053,556
+   * - LEF abstract (bytes)
+     - 61,573
+     - 61,573
+
+Pins, outline, layers, macros and the clocks' names are the same in both.
+
 The netlist and the DEF of both releases hold some names that contain the
 absolute path of the checkout that synthesised release 1.0 (Yosys names
 such as ``csa_carry$func$<path>/rtl/mc_fft16.v:338$...``), 1,550 in the

@@ -113,3 +113,11 @@ as the flow reports it (taps included).
      - 0
      - 0
      - 24,304
+   * - ``eco1_acquisition_step`` (run 8) and ``release_1_1``
+     - release 1.1: release 1.0 rebuilt and signed off (SIGNOFF PASS, lock judged), the ECO routed (29 cells, 83 nets), measurements and hand-off on it
+     - +22.7 (release 1.0 rebuilt, sign-off); +22.7 after the ECO (final report)
+     - 0
+     - +7.4 (sign-off); +7.6 after the ECO (final report, fast corner alone)
+     - 0
+     - 0
+     - not read

@@ -2,7 +2,7 @@ Release 1.1: the release run
 ============================
 
 ``make signoff`` in a fresh clone of commit ``1c2394f`` placed beside the
-project's checkout, so that ``signoff``'s ``lock`` check compares the
+project's checkout (``/work/release11``), so that ``signoff``'s ``lock`` check compares the
 locked files, with an empty build folder and at the flow's default of 10
 threads, started 2026-12-24 15:21 UTC on 15 cores. The one command builds
 release 1.0's stages from synthesis to GDS and signs them off
@@ -83,8 +83,123 @@ threads), stopped before its detailed routing to keep memory for the
 sign-off; it confirmed that the ECO script's checks pass on this database
 (29 cells, 83 nets to route) before the release run reached it.
 
-The ECO, its sign-off and the rest
-----------------------------------
+The ECO
+-------
 
-Not reached when this part of the record was written: the run was in the
-ECO stage.
+``make signoff`` then synthesised the patched copy (``make eco-synth``) and
+ran the ECO stage on this run's release 1.0 database: 29 cells added, none
+by the repairs, 83 nets routed again, 0 violations, 1,068 s and 25.4 GB
+(run 8 of the run record *ECO 1: acquisition stepping*, which gives the
+timing of the changed paths). Its final steps wrote a netlist that the
+ECO's sign-off could not read: five select nets carried their driving
+gate's name. The ECO's sign-off run stopped there with ``rtl``,
+``structure``, ``crossings`` and ``equiv`` unable to run, and the
+``make signoff`` was ended by hand (20:26) before its later steps.
+
+Commit ``e02c035`` adds ``eco/net_names.tcl``, which renames those nets
+before release 1.0's final steps, to the ECO's make rules. The clone was
+brought to that commit (``git pull``) and ``make eco`` ran again: the stage
+itself was up to date, so only the renaming and the final steps ran (20:27
+to 21:06; ``core_clk`` setup +22.7 ps at SS in the final report, hold
++9.8 ps with both corners loaded and +7.6 ps in both modes with the fast
+corner alone). From then on the
+steps of ``make signoff`` ran as separate commands in the clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (commit)
+     - Time
+     - Result
+   * - ``make measure`` on the ECO's database (``e02c035``)
+     - 20:47 to 21:17
+     - pass (below)
+   * - ``make -j 4 handoff`` from the ECO's database (``e02c035``)
+     - 21:12 to 21:23
+     - pass: every view, the abstract routed in a trial top
+   * - ``make -j 4 model-check`` (``e02c035``)
+     - from 21:23
+     - see below
+   * - ``signoff run signoff/marten_corr_eco1.toml -j 13 --record``, first
+       (``e02c035``)
+     - 21:12, ended by hand at 21:26
+     - ``frozen`` failed: ``frozen.except names that match no change:
+       FILLER*``; every check that had finished before passed
+   * - the same, again (``f40e1bd``, no ``[frozen]`` exception)
+     - from 21:26
+     - see below
+   * - ``make eco-bench-r10`` (``e02c035``)
+     - after the model check
+     - see below
+
+So release 1.1 was not made by one uninterrupted ``make signoff`` of one
+commit: release 1.0's stages and sign-off ran at ``1c2394f``, the ECO stage
+at ``1c2394f``, its final steps at ``e02c035``, and the ECO's sign-off at
+``f40e1bd``. The commits after ``1c2394f`` change only ``eco/eco.mk``,
+``eco/net_names.tcl`` and the ECO's sign-off configuration, none of which
+any of release 1.0's stages reads.
+
+Own measurements on the ECO's database
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement
+     - Limit
+     - Result
+   * - ``core_clk`` tree
+     - 350 ps, 80 ps
+     - SS mean 296.9 ps, max 322.3 ps, skew 42.5 ps; FF 196.8, 217.9 and 33.9 ps
+   * - ``rx0_clk`` to ``rx3_clk`` trees
+     - 350 ps, 80 ps
+     - SS insertion at most 110.8 ps, skew at most 23.8 ps; FF at most 72.5 ps and 15.2 ps
+   * - ``hclk`` tree
+     - 350 ps, 80 ps
+     - SS max 132.1 ps, skew 10.4 ps; FF 85.5 ps and 10.2 ps
+   * - Gray buses (8)
+     - 150 ps spread, 700 ps delay
+     - spread at most 56.7 ps (lane 2 write pointer), delay at most 173.2 ps (lane 3 read pointer)
+   * - SLVT share
+     - 28%
+     - 8.0% (10,016 of 125,640 cells)
+   * - Utilization
+     - 45 to 55% at the floorplan
+     - 49.7% at the floorplan, 50.2% final
+   * - Four-state reset simulation (patched RTL's reset values)
+     - no control output unknown
+     - 6 of 6 judged outputs pass; ``hrdata`` is not judged, since the run
+       starts no read data phase. Release 1.0's record counts 7 of 7; the
+       difference was not looked into.
+   * - Scan shift simulation
+     - every chain
+     - 16 of 16 chains shift their length exactly
+
+Hand-off
+--------
+
+``make -j 4 handoff`` wrote every file into ``build/handoff/`` in 11
+minutes (views 338 to 375 s each, one session a mode and corner). The
+manifest names commit ``e02c035`` and lists ``runs/signoff.csv`` as
+differing from it (the release 1.0 sign-off's ``--record``), and counts
+1,550 names that hold the checkout's path ``/work/release11`` in the
+netlist and none in the DEF. The abstract in a trial top: 371 of 371 signal
+pins routed to the die's edge, 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+   * - ``marten_corr.odb``, ``.gds``, ``.def``, ``.v``
+     - 374,405,858; 210,053,556; 200,133,891; 47,866,089
+   * - ``marten_corr_slow.spef``, ``marten_corr_fast.spef``
+     - 206,927,756 each
+   * - ``marten_corr.lef``
+     - 61,573 (the same size as release 1.0's)
+   * - ``marten_corr_{func,shift}_{slow,fast}.lib``
+     - 269,614 to 270,822
+   * - ``marten_corr_{func,shift}_{slow,fast}.sdc``
+     - 80,388 to 80,444
+   * - ``gray_buses.csv``, ``lane_latency.csv``
+     - 512, 677
