@@ -118,8 +118,9 @@ steps of ``make signoff`` ran as separate commands in the clone:
      - 21:12 to 21:23
      - pass: every view, the abstract routed in a trial top
    * - ``make -j 4 model-check`` (``e02c035``)
-     - from 21:23
-     - see below
+     - 21:23 to 21:33
+     - pass: 4 of 4 models; largest judged difference 1.0 ps (stream
+       output setup and clock-to-output, func at SS; release 1.0: 0.7 ps)
    * - ``signoff run signoff/marten_corr_eco1.toml -j 13 --record``, first
        (``e02c035``)
      - 21:12, ended by hand at 21:26
@@ -129,8 +130,9 @@ steps of ``make signoff`` ran as separate commands in the clone:
      - from 21:26
      - see below
    * - ``make eco-bench-r10`` (``e02c035``)
-     - after the model check
-     - see below
+     - 21:33 to 21:36
+     - pass: ``eco_r10_check: PASS each of the 10 new checks fails on
+       release 1.0's RTL`` (the bench: ``SIGNOFF FAIL``, as it should)
 
 So release 1.1 was not made by one uninterrupted ``make signoff`` of one
 commit: release 1.0's stages and sign-off ran at ``1c2394f``, the ECO stage
