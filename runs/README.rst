@@ -114,10 +114,10 @@ as the flow reports it (taps included).
      - 0
      - 24,304
    * - ``eco1_acquisition_step`` (run 8) and ``release_1_1``
-     - release 1.1: release 1.0 rebuilt and signed off (SIGNOFF PASS, lock judged), the ECO routed (29 cells, 83 nets), measurements and hand-off on it
-     - +22.7 (release 1.0 rebuilt, sign-off); +22.7 after the ECO (final report)
+     - release 1.1: release 1.0 rebuilt and signed off (SIGNOFF PASS, lock judged), the ECO (29 cells, 83 nets) signed off (SIGNOFF PASS), measurements, hand-off and model check on it
+     - +22.7 (release 1.0 rebuilt, sign-off); +22.7 after the ECO (sign-off)
      - 0
-     - +7.4 (sign-off); +7.6 after the ECO (final report, fast corner alone)
+     - +7.4 (sign-off); +7.6 after the ECO (sign-off)
      - 0
      - 0
      - not read

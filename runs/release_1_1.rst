@@ -127,8 +127,9 @@ steps of ``make signoff`` ran as separate commands in the clone:
      - ``frozen`` failed: ``frozen.except names that match no change:
        FILLER*``; every check that had finished before passed
    * - the same, again (``f40e1bd``, no ``[frozen]`` exception)
-     - from 21:26
-     - see below
+     - 21:26 to 22:29 (3,829 s)
+     - ``SIGNOFF PASS marten_corr-eco1: 30 passed; not applicable:
+       antenna, rebuilt, levels, record`` (below)
    * - ``make eco-bench-r10`` (``e02c035``)
      - 21:33 to 21:36
      - pass: ``eco_r10_check: PASS each of the 10 new checks fails on
@@ -205,3 +206,48 @@ pins routed to the die's edge, 0 violations.
      - 80,388 to 80,444
    * - ``gray_buses.csv``, ``lane_latency.csv``
      - 512, 677
+
+Sign-off of the ECO
+-------------------
+
+``SIGNOFF PASS marten_corr-eco1: 30 passed; not applicable: antenna,
+rebuilt, levels, record`` (commit ``f40e1bd``; the 20 figures were written
+to ``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass, 36 of 36: setup +22.7 ps (func, SS), +55.3 ps (shift, SS); hold
+       +7.6 ps at FF and +22.7 ps at SS in both modes
+   * - frozen
+     - pass, 6 of 6: ports, pins, pin order, outline, clock tree and
+       placement as in release 1.0's ``6_final.odb`` of this run
+   * - goals
+     - pass, 12 of 12: 29 cells added (at most 40), 83 nets rerouted (at
+       most 150), 0 cells moved, ``bench_acquisition_dwells_to_centre`` 6
+       (at most 6), and the locked goals
+   * - equiv, rtl, bench, gatesim
+     - pass: the ECO's netlist against the patched RTL; bench 20 of 20;
+       gatesim 24 of 24
+   * - coverage, mutants
+     - pass: 99.18% of lines, 98.10% of branches; 29 of 30 and 17 of 20 in
+       control
+   * - faults
+     - pass, 6 of 6 planted faults caught by the own checks
+   * - ir, power
+     - pass: VDD 1.00% (6.97 mV), VSS 0.89% (6.20 mV); 125.8 mW at TT (76.9
+       mW in the SRAMs)
+   * - drc, lvs, grid, routing, placement, macros, crossings, structure,
+       electrical, corners, clocks, sdc, constrained, exceptions,
+       parasitics, size, lock, design
+     - pass; 123,513 synthesized cells in the patched copy's synthesis,
+       687,372 um of wire
+
+Not run in this release run: a clean, uninterrupted ``make signoff`` of
+one commit (above), and the measurements, hand-off and model check at
+``f40e1bd`` rather than ``e02c035`` (the commits differ only in the ECO's
+sign-off configuration, which of those steps only the hand-off reads, for
+the bench run behind its lane-latency table).

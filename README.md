@@ -23,13 +23,25 @@ routed in a trial top and the timing-model check passed all four models:
 `make signoff: PASS` in 4 hours 9 minutes (run record *Release 1.0, LAGS 40:
 the release run*).
 
-Signed off: the layout of release 1.0 against every check of `signoff` in
-both modes (`func`, `shift`) at every corner. Not signed off: anything
-outside the block (chip-level timing, the chip's supply grid, the SRAMs' own
-layouts, which the kit's macros leave empty), the items under *Known
-limitations*, and release 1.1, which is not yet released (below).
+**Release 1.1 is commit `f40e1bd`**, a functional ECO on release 1.0's
+routed database. Its release run, in a fresh clone placed beside the
+project's checkout so that `lock` was judged, rebuilt release 1.0 from
+synthesis to GDS and signed it off (`SIGNOFF PASS marten_corr`), routed the
+ECO, and then ran the ECO's sign-off (SIGNOFF PASS marten_corr-eco1), the own measurements
+on the ECO's database (pass), the hand-off (pass) and the model check
+(pass, 4 of 4 models). It was not one uninterrupted `make signoff`: a netlist
+naming fault in the ECO's final steps and an unused `[frozen]` exception
+were fixed on the way (commits `e02c035` and `f40e1bd`), and the steps after
+the ECO's final steps were run one by one in the same clone (run record
+*Release 1.1: the release run*).
 
-## Release 1.1, in progress
+Signed off: the layout of release 1.0 against every check of `signoff` in
+both modes (`func`, `shift`) at every corner; release 1.1's layout, the ECO on that database, against every check of `signoff` in both modes at every corner, with `[frozen]` against release 1.0 and the ECO plan's goals. Not signed off:
+anything outside the block (chip-level timing, the chip's supply grid, the
+SRAMs' own layouts, which the kit's macros leave empty) and the items under
+*Known limitations*.
+
+## Release 1.1
 
 Release 1.1 is a functional ECO on release 1.0's routed database (`eco/`,
 run record *ECO 1: acquisition stepping*). `make` still builds release 1.0
@@ -50,7 +62,36 @@ For software:
   1.0.
 
 For the chip: no port, pin, outline, clock tree or placed cell changes; the
-hand-off views are rebuilt from the ECO's database.
+hand-off views are rebuilt from the ECO's database, and no timing changes
+beyond those rebuilt views. The ECO added 29 cells (none by timing repair)
+and routed 83 nets again; no old cell moved (`signoff` `frozen` and goals).
+
+### Targets and results of release 1.1
+
+Every figure comes from release 1.1's release run (run record *Release
+1.1: the release run*): the ECO's sign-off run at commit `f40e1bd`, the own
+measurements, hand-off and model check at `e02c035`, on the ECO's database.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Acquisition, dwells to centre a target 3 windows out | at most k + 3 = 6 | 6 (release 1.0's RTL: 8) | bench `acquire` (`bench_acquisition_dwells_to_centre`) |
+| New bench checks on release 1.0's RTL | each fails | each of the 10 fails with its own line | `make eco-bench-r10` |
+| Throughput, report latency, lane latency | as release 1.0 | 1.000; 3,715 cycles; 32.93 cycles, spread 0 | bench |
+| Setup, every clock, both modes | 0 | met: +22.7 ps (`core_clk`, func, SS), +55.3 ps (shift) | `signoff` slack |
+| Hold, both modes | 0 | met: +7.6 ps (FF), +22.7 ps (SS) | `signoff` slack |
+| Static IR drop | 2% | met: VDD 1.00% (6.97 mV), VSS 0.89% (6.20 mV) | `signoff` ir |
+| DRC, LVS | clean | clean | `signoff` drc, lvs |
+| Power | (recorded) | 125.8 mW at TT on the workload, 76.9 mW of it in the SRAMs | `signoff` power |
+| ECO size | at most 40 cells added, 150 nets rerouted, 0 cells moved | 29, 83, 0 (12 of 12 goals) | `signoff` goals, frozen |
+| Tree skew and insertion | 80 ps, 350 ps at SS | `core_clk` 296.9 ps mean, 322.3 ps max, 42.5 ps skew; lane trees at most 110.8 ps and 23.8 ps; `hclk` 132.1 ps and 10.4 ps | `make measure` |
+| Gray-bus spread and delay | 150 ps, 700 ps | at most 56.7 ps and 173.2 ps | `make measure` |
+| SLVT share, utilization | 28%; 50% at the start | 8.0%; 49.7% at the floorplan, 50.2% final | `make measure` |
+| Reset simulation, scan shift | no unknown control output; every chain | 6 of 6 judged outputs; 16 of 16 chains | `make measure` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 in control | 99.18% lines, 98.10% branches; 29 of 30, 17 of 20 | `signoff` coverage, mutants |
+| Timing models | within 2 ps of the flat block | 4 of 4 models; largest judged difference 1.0 ps | `make model-check` |
+| Abstract pin access | every signal pin routed in a trial top | 371 of 371, no violation | `make handoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS marten_corr-eco1 | `signoff` |
+
 
 ## Targets and results
 
@@ -187,20 +228,31 @@ Closed:
 - Each own check seen to fail once on a planted fault (run record *Own
   checks on planted faults*); six of the faults are `[[fault]]` entries of
   the release 1.1 configuration.
+- Release 1.1 (commit `f40e1bd`): the ECO's sign-off run `SIGNOFF PASS
+  marten_corr-eco1` on the ECO's database, the own measurements, the
+  hand-off and the model check on it, and the ECO's bench checks failing
+  on release 1.0's RTL (`make eco-bench-r10`), all in the release run's
+  clone beside the project's checkout, with release 1.0 rebuilt and signed
+  off there with the lock judged.
 
 Open:
-- Release 1.1 is not signed off yet. Its release run (run record *Release
-  1.1: the release run*) rebuilt release 1.0 from commit `1c2394f` in a
-  fresh clone beside the project's checkout and signed it off with the lock
-  judged (`SIGNOFF PASS marten_corr`). Its ECO's first final steps wrote a
-  netlist that the ECO's sign-off could not read (five nets named as their
-  gates); commit `e02c035` renames those nets before the final steps, which
-  ran again in the same clone. The ECO's sign-off run, the own
-  measurements, the hand-off and the model check on the ECO's database were
-  running at the commit of this README. One uninterrupted `make signoff`
-  of a single commit for release 1.1 has not been made.
+- Release 1.1 was made in one clone but not by one uninterrupted `make
+  signoff` of one commit: release 1.0's stages, their sign-off and the ECO
+  stage ran at `1c2394f`, the ECO's final steps, measurements, hand-off and
+  model check at `e02c035`, and the ECO's sign-off at `f40e1bd` (run record
+  *Release 1.1: the release run*). A clean `make signoff` of `f40e1bd` has
+  not been made.
+- Release 1.0 rebuilt on this machine routed slightly differently from
+  release 1.0's release record (setup +22.7 ps against +13.9 ps, 686,353
+  um of wire against 686,395); the cause was not looked for.
+- The four-state reset simulation on the ECO's database counts 6 of 6
+  judged outputs where release 1.0's record counts 7 of 7; the difference
+  was not looked into.
+- The ECO stage (`eco/acq_step.tcl`) still names five select nets like the
+  gates that drive them; `eco/net_names.tcl` renames them before the final
+  steps, so the stage's database keeps the names and only the views differ.
 - The known limitations and the checks not run, listed under *Release
-  1.0*, stand for release 1.0.
+  1.0*, stand for both releases.
 
 ## Using it
 
@@ -243,7 +295,11 @@ idle, passed in 1,059 s; one in a fresh clone of the release commit
 `e9206ef` passed in 1,193 s while a release run's global placement shared
 the machine.
 
-`make signoff` takes about 4 hours on 15 cores (release run: 2 hours 40
+`make signoff` of release 1.1 takes about 6 hours on 15 cores (its release
+run, in steps: 2 hours 58 minutes to release 1.0's GDS, 62 minutes of its
+`signoff run`, about 1 hour for the ECO and its final steps, 63 minutes of
+the ECO's `signoff run`, beside 30 minutes of measurements and 20 of
+hand-off and model check). Release 1.0's took about 4 hours (2 hours 40
 minutes to the GDS, 49 minutes of `signoff run`, 22 of measurements, 9 of
 hand-off and 8 of model check).
 
