@@ -46,6 +46,9 @@ the sections below, release 1.1's are:
    * - Figure
      - Release 1.0 (release run)
      - Release 1.1 (release run)
+   * - Setup at SS (func, shift); hold at FF (sign-off)
+     - +13.9, +55.7 ps; +7.0 ps
+     - +22.7, +55.3 ps; +7.6 ps
    * - ``core_clk`` insertion at SS, mean and max; skew
      - 296.7, 322.2 ps; 42.9 ps
      - 296.9, 322.3 ps; 42.5 ps

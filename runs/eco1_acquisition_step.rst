@@ -304,3 +304,7 @@ touch, moved from +199.9 to +135.3 ps: the path starts at
 path's cell delays were not read further). ``core_clk``'s worst setup path
 of the whole block is +22.7 ps before and after (the ECO's final report).
 
+The ECO's sign-off on run 8's database printed ``SIGNOFF PASS
+marten_corr-eco1`` (run record *Release 1.1: the release run*, section
+*Sign-off of the ECO*): 29 cells added, 83 nets rerouted, no old cell
+moved, setup +22.7 ps and hold +7.6 ps, as before the ECO.
