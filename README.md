@@ -279,7 +279,9 @@ KLayout and Python 3 with NumPy.
 `build/` is where every stage writes; make it a link to a cache folder if you
 like. A stage reruns when its inputs' content changes.
 
-A trial of `.ci/run` in a fresh clone of commit `1c2394f` (the ECO's
+A trial of `.ci/run` in a fresh clone of commit `7247a58` (release 1.1
+signed off), with an empty HOME and the machine otherwise idle, passed in
+1,276 s. A trial of `.ci/run` in a fresh clone of commit `1c2394f` (the ECO's
 fallback RTL), with an empty HOME and at the lowest scheduling priority,
 passed in 1,323 s while the release run's global placement shared the
 machine; one of commit `5e631d7` (the ECO's bench added) passed in 1,153 s
