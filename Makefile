@@ -37,22 +37,34 @@ include eco/eco.mk
 early: gpl
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_1_gpl.odb --out build/signoff/early
 
-# The whole sign-off of release 1.1: release 1.0's stages and its sign-off run, then the ECO, its sign-off run, the
-# own measurements on the ECO's database, and the hand-off views and their timing model check from it, each run
-# even when an earlier one fails
-SIGNOFF_JOBS ?= 13
+# The whole sign-off of release 1.1: release 1.0's stages, then the ECO; then side by side release 1.0's sign-off
+# run, the ECO's sign-off run followed by its bench on release 1.0's RTL (the two benches share the patched
+# testbench, so they run one after the other), and the own measurements on the ECO's database with the hand-off
+# views and their timing model check from it. Each part runs even when another fails; the logs are printed after.
+SIGNOFF_JOBS ?= 7
 ECO1_SIGNOFF_CONFIG := signoff/marten_corr_eco1.toml
 ECO1_DB := $(abspath $(ECO1_STAGE))
+SIGNOFF_LOGS := build/signoff/logs
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory eco-synth eco || status=1; \
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/eco1 || status=1; \
-	$(MAKE) --no-print-directory eco-bench-r10 || status=1; \
-	$(MAKE) --no-print-directory measure DB=$(ECO1_DB)/6_final.odb SPEF=$(ECO1_DB)/6_final.spef \
-	    RESET_SIM_RTL=$(abspath $(ECO1_SRC))/rtl || status=1; \
-	$(MAKE) --no-print-directory -j 4 handoff HANDOFF_STAGE=$(ECO1_DB) SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory -j 4 model-check HANDOFF_STAGE=$(ECO1_DB) || status=1; \
+	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full > $(SIGNOFF_LOGS)/full.log 2>&1 & \
+	full=$$!; \
+	( part=0; \
+	  signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/eco1 || part=1; \
+	  $(MAKE) --no-print-directory eco-bench-r10 || part=1; \
+	  exit $$part ) > $(SIGNOFF_LOGS)/eco1.log 2>&1 & \
+	eco1=$$!; \
+	( part=0; \
+	  $(MAKE) --no-print-directory measure DB=$(ECO1_DB)/6_final.odb SPEF=$(ECO1_DB)/6_final.spef \
+	      RESET_SIM_RTL=$(abspath $(ECO1_SRC))/rtl || part=1; \
+	  $(MAKE) --no-print-directory -j 4 handoff HANDOFF_STAGE=$(ECO1_DB) SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG) || part=1; \
+	  $(MAKE) --no-print-directory -j 4 model-check HANDOFF_STAGE=$(ECO1_DB) || part=1; \
+	  exit $$part ) > $(SIGNOFF_LOGS)/views.log 2>&1 & \
+	views=$$!; \
+	wait $$full || status=1; wait $$eco1 || status=1; wait $$views || status=1; \
+	for part in full eco1 views; do echo "== $$part"; cat $(SIGNOFF_LOGS)/$$part.log; done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
 
