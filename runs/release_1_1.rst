@@ -172,8 +172,11 @@ Own measurements on the ECO's database
    * - Four-state reset simulation (patched RTL's reset values)
      - no control output unknown
      - 6 of 6 judged outputs pass; ``hrdata`` is not judged, since the run
-       starts no read data phase. Release 1.0's record counts 7 of 7; the
-       difference was not looked into.
+       starts no read data phase. Release 1.0's record counts 7 of 7
+       because its bench also counted an ``hrdata`` item whose error count
+       nothing ever raised; commit ``5e631d7`` (the own checks' planted
+       faults) turned that item into the note above. The six judged
+       outputs are the same in both.
    * - Scan shift simulation
      - every chain
      - 16 of 16 chains shift their length exactly

@@ -86,7 +86,7 @@ measurements, hand-off and model check at `e02c035`, on the ECO's database.
 | Tree skew and insertion | 80 ps, 350 ps at SS | `core_clk` 296.9 ps mean, 322.3 ps max, 42.5 ps skew; lane trees at most 110.8 ps and 23.8 ps; `hclk` 132.1 ps and 10.4 ps | `make measure` |
 | Gray-bus spread and delay | 150 ps, 700 ps | at most 56.7 ps and 173.2 ps | `make measure` |
 | SLVT share, utilization | 28%; 50% at the start | 8.0%; 49.7% at the floorplan, 50.2% final | `make measure` |
-| Reset simulation, scan shift | no unknown control output; every chain | 6 of 6 judged outputs; 16 of 16 chains | `make measure` |
+| Reset simulation, scan shift | no unknown control output; every chain | 6 of 6 judged outputs (release 1.0's 7 of 7 counted an `hrdata` item that could not fail, since removed); 16 of 16 chains | `make measure` |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 in control | 99.18% lines, 98.10% branches; 29 of 30, 17 of 20 | `signoff` coverage, mutants |
 | Timing models | within 2 ps of the flat block | 4 of 4 models; largest judged difference 1.0 ps | `make model-check` |
 | Abstract pin access | every signal pin routed in a trial top | 371 of 371, no violation | `make handoff` |
@@ -245,9 +245,6 @@ Open:
 - Release 1.0 rebuilt on this machine routed slightly differently from
   release 1.0's release record (setup +22.7 ps against +13.9 ps, 686,353
   um of wire against 686,395); the cause was not looked for.
-- The four-state reset simulation on the ECO's database counts 6 of 6
-  judged outputs where release 1.0's record counts 7 of 7; the difference
-  was not looked into.
 - The ECO stage (`eco/acq_step.tcl`) still names five select nets like the
   gates that drive them; `eco/net_names.tcl` renames them before the final
   steps, so the stage's database keeps the names and only the views differ.
@@ -274,7 +271,7 @@ KLayout and Python 3 with NumPy.
 | `make eco-src`, `make eco-synth`, `make eco` | the patched copy of the sources, its synthesis, and the ECO stage with release 1.0's final steps into `build/eco1/stage/` |
 | `make eco-paths DB=... SPEF=...`, `make eco-picture PNG=...` | setup at SS and hold at FF of the changed paths; the picture of the ECO's area |
 | `make eco-bench-r10` | the ECO's bench on release 1.0's RTL; passes only if each new check fails there |
-| `make signoff` | release 1.0's stages and `signoff run`, the ECO and its `signoff run`, then `make measure`, `make handoff` and `make model-check` on the ECO's database; fails if any fails |
+| `make signoff` | release 1.0's stages, then the ECO; then side by side release 1.0's `signoff run`, the ECO's `signoff run` followed by `make eco-bench-r10`, and `make measure`, `make handoff` and `make model-check` on the ECO's database (logs in `build/signoff/logs/`); fails if any fails |
 
 `build/` is where every stage writes; make it a link to a cache folder if you
 like. A stage reruns when its inputs' content changes.
