@@ -227,8 +227,8 @@ taught one fix that is now in ``eco/acq_step.tcl`` or the RTL patch.
      - none needed
 
    * - 8
-     - the release run's ECO (run record *Release 1.1: the release run*),
-       on release 1.0's database rebuilt in that run: 29 cells, none from
+     - the release run's ECO (run record *Release 1.1: the first release run,
+       in steps*), on release 1.0's database rebuilt in that run: 29 cells, none from
        the repairs, 83 nets, 0 violations after detailed routing; 1,068 s,
        25.4 GB. The first final steps wrote a netlist in which five select
        nets had their driving gate's name (``eco1_no_lock``,
@@ -305,6 +305,13 @@ path's cell delays were not read further). ``core_clk``'s worst setup path
 of the whole block is +22.7 ps before and after (the ECO's final report).
 
 The ECO's sign-off on run 8's database printed ``SIGNOFF PASS
-marten_corr-eco1`` (run record *Release 1.1: the release run*, section
-*Sign-off of the ECO*): 29 cells added, 83 nets rerouted, no old cell
+marten_corr-eco1`` (run record *Release 1.1: the first release run, in
+steps*, section *Sign-off of the ECO*): 29 cells added, 83 nets rerouted, no old cell
 moved, setup +22.7 ps and hold +7.6 ps, as before the ECO.
+
+The uninterrupted release run of commit ``3706a08`` (run record *Release
+1.1: the release run*) made the ECO again on its own rebuild of release
+1.0: 29 cells, none from the repairs, 83 nets named to route again, 1,142
+s and 25.5 GB; its sign-off printed ``SIGNOFF PASS marten_corr-eco1`` with
+setup +22.7 ps and hold +7.6 ps, but counted 91 rerouted nets (at most
+150). The 8 nets more than in run 8 were not looked into.

@@ -23,17 +23,19 @@ routed in a trial top and the timing-model check passed all four models:
 `make signoff: PASS` in 4 hours 9 minutes (run record *Release 1.0, LAGS 40:
 the release run*).
 
-**Release 1.1 is commit `f40e1bd`**, a functional ECO on release 1.0's
-routed database. Its release run, in a fresh clone placed beside the
-project's checkout so that `lock` was judged, rebuilt release 1.0 from
-synthesis to GDS and signed it off (`SIGNOFF PASS marten_corr`), routed the
-ECO, and then ran the ECO's sign-off (SIGNOFF PASS marten_corr-eco1), the own measurements
-on the ECO's database (pass), the hand-off (pass) and the model check
-(pass, 4 of 4 models). It was not one uninterrupted `make signoff`: a netlist
-naming fault in the ECO's final steps and an unused `[frozen]` exception
-were fixed on the way (commits `e02c035` and `f40e1bd`), and the steps after
-the ECO's final steps were run one by one in the same clone (run record
-*Release 1.1: the release run*).
+**Release 1.1 is commit `3706a08`**, a functional ECO on release 1.0's
+routed database. One uninterrupted `make signoff` in a fresh clone of that
+commit, placed beside the project's checkout so that `lock` was judged,
+with an empty build folder, rebuilt release 1.0 from synthesis to GDS and
+signed it off (`SIGNOFF PASS marten_corr`), routed the ECO and signed it
+off (`SIGNOFF PASS marten_corr-eco1`), showed each new bench check failing
+on release 1.0's RTL, and passed the own measurements on the ECO's
+database, the hand-off and the model check (4 of 4 models): `make signoff:
+PASS` in 5 hours 11 minutes (run record *Release 1.1: the release run*).
+An earlier release run, made in steps with two fixes on the way (commits
+`e02c035` and `f40e1bd`), gave the same figures but for the count of
+rerouted nets (run record *Release 1.1:
+the first release run, in steps*).
 
 Signed off: the layout of release 1.0 against every check of `signoff` in
 both modes (`func`, `shift`) at every corner; release 1.1's layout, the ECO on that database, against every check of `signoff` in both modes at every corner, with `[frozen]` against release 1.0 and the ECO plan's goals. Not signed off:
@@ -64,13 +66,13 @@ For software:
 For the chip: no port, pin, outline, clock tree or placed cell changes; the
 hand-off views are rebuilt from the ECO's database, and no timing changes
 beyond those rebuilt views. The ECO added 29 cells (none by timing repair)
-and routed 83 nets again; no old cell moved (`signoff` `frozen` and goals).
+and routed 83 nets again (the sign-off's goals count 91); no old cell moved (`signoff` `frozen` and goals).
 
 ### Targets and results of release 1.1
 
-Every figure comes from release 1.1's release run (run record *Release
-1.1: the release run*): the ECO's sign-off run at commit `f40e1bd`, the own
-measurements, hand-off and model check at `e02c035`, on the ECO's database.
+Every figure comes from release 1.1's release run, `make signoff` of
+commit `3706a08` (run record *Release 1.1: the release run*), on the ECO's
+database.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -81,8 +83,8 @@ measurements, hand-off and model check at `e02c035`, on the ECO's database.
 | Hold, both modes | 0 | met: +7.6 ps (FF), +22.7 ps (SS) | `signoff` slack |
 | Static IR drop | 2% | met: VDD 1.00% (6.97 mV), VSS 0.89% (6.20 mV) | `signoff` ir |
 | DRC, LVS | clean | clean | `signoff` drc, lvs |
-| Power | (recorded) | 125.8 mW at TT on the workload, 76.9 mW of it in the SRAMs | `signoff` power |
-| ECO size | at most 40 cells added, 150 nets rerouted, 0 cells moved | 29, 83, 0 (12 of 12 goals) | `signoff` goals, frozen |
+| Power | (recorded) | 125.8 mW at TT on the workload | `signoff` power |
+| ECO size | at most 40 cells added, 150 nets rerouted, 0 cells moved | 29, 91, 0 (12 of 12 goals) | `signoff` goals, frozen |
 | Tree skew and insertion | 80 ps, 350 ps at SS | `core_clk` 296.9 ps mean, 322.3 ps max, 42.5 ps skew; lane trees at most 110.8 ps and 23.8 ps; `hclk` 132.1 ps and 10.4 ps | `make measure` |
 | Gray-bus spread and delay | 150 ps, 700 ps | at most 56.7 ps and 173.2 ps | `make measure` |
 | SLVT share, utilization | 28%; 50% at the start | 8.0%; 49.7% at the floorplan, 50.2% final | `make measure` |
@@ -228,23 +230,23 @@ Closed:
 - Each own check seen to fail once on a planted fault (run record *Own
   checks on planted faults*); six of the faults are `[[fault]]` entries of
   the release 1.1 configuration.
-- Release 1.1 (commit `f40e1bd`): the ECO's sign-off run `SIGNOFF PASS
-  marten_corr-eco1` on the ECO's database, the own measurements, the
-  hand-off and the model check on it, and the ECO's bench checks failing
-  on release 1.0's RTL (`make eco-bench-r10`), all in the release run's
-  clone beside the project's checkout, with release 1.0 rebuilt and signed
-  off there with the lock judged.
+- Release 1.1 (commit `3706a08`): one uninterrupted `make signoff` from a
+  clean checkout beside the project's checkout: `SIGNOFF PASS marten_corr`
+  with the lock judged, `SIGNOFF PASS marten_corr-eco1`, the ECO's bench
+  checks failing on release 1.0's RTL (`make eco-bench-r10`), and the own
+  measurements, the hand-off and the model check on the ECO's database.
+- The four-state reset simulation's count: release 1.0's record has 7 of 7
+  because its bench counted an `hrdata` item that could not fail; that
+  item is now a note, and the six judged outputs are the same.
 
 Open:
-- Release 1.1 was made in one clone but not by one uninterrupted `make
-  signoff` of one commit: release 1.0's stages, their sign-off and the ECO
-  stage ran at `1c2394f`, the ECO's final steps, measurements, hand-off and
-  model check at `e02c035`, and the ECO's sign-off at `f40e1bd` (run record
-  *Release 1.1: the release run*). A clean `make signoff` of `f40e1bd` has
-  not been made.
-- Release 1.0 rebuilt on this machine routed slightly differently from
-  release 1.0's release record (setup +22.7 ps against +13.9 ps, 686,353
-  um of wire against 686,395); the cause was not looked for.
+- Release 1.0 rebuilt on this machine routes slightly differently from
+  release 1.0's release record, made on another machine (setup +22.7 ps
+  against +13.9 ps, 686,350 um of wire against 686,395); both release 1.1
+  runs on this machine gave the same layout. The cause was not looked for.
+- The ECO's sign-off counts 91 rerouted nets in the release run where the
+  first release run's counted 83; the ECO stage names 83 nets in both. Not
+  looked into; both are under the plan's 150.
 - The ECO stage (`eco/acq_step.tcl`) still names five select nets like the
   gates that drive them; `eco/net_names.tcl` renames them before the final
   steps, so the stage's database keeps the names and only the views differ.
@@ -294,13 +296,13 @@ idle, passed in 1,059 s; one in a fresh clone of the release commit
 `e9206ef` passed in 1,193 s while a release run's global placement shared
 the machine.
 
-`make signoff` of release 1.1 takes about 6 hours on 15 cores (its release
-run, in steps: 2 hours 58 minutes to release 1.0's GDS, 62 minutes of its
-`signoff run`, about 1 hour for the ECO and its final steps, 63 minutes of
-the ECO's `signoff run`, beside 30 minutes of measurements and 20 of
-hand-off and model check). Release 1.0's took about 4 hours (2 hours 40
-minutes to the GDS, 49 minutes of `signoff run`, 22 of measurements, 9 of
-hand-off and 8 of model check).
+`make signoff` of release 1.1 took 5 hours 11 minutes on 15 cores in its
+release run: 2 hours 54 minutes to release 1.0's GDS, 1 hour for the ECO's
+synthesis, stage and final steps, then 77 minutes in which release 1.0's
+`signoff run` (63 minutes), the ECO's `signoff run` and bench on release
+1.0's RTL (69 minutes) and the measurements, hand-off and model check
+(about 50 minutes) ran side by side; used memory then peaked at 45.3 GB of
+47. Release 1.0's took about 4 hours.
 
 ## Documents
 
