@@ -31,49 +31,38 @@ mutants:
 include flow/flow.mk
 include tools/measure.mk
 include tools/handoff.mk
-include eco/eco.mk
 
 # Constraints and taps on the globally placed database
 early: gpl
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_1_gpl.odb --out build/signoff/early
 
-# The whole sign-off of release 1.1: release 1.0's stages, then the ECO; then side by side release 1.0's sign-off
-# run, the ECO's sign-off run followed by its bench on release 1.0's RTL (the two benches share the patched
-# testbench, so they run one after the other), and the own measurements on the ECO's database with the hand-off
-# views and their timing model check from it. Each part runs even when another fails; the logs are printed after.
-SIGNOFF_JOBS ?= 7
-ECO1_SIGNOFF_CONFIG := signoff/marten_corr_eco1.toml
-ECO1_DB := $(abspath $(ECO1_STAGE))
+# The whole sign-off: the stages through the final views, then side by side the sign-off run and the own
+# measurements with the hand-off views and their timing model check. Each part runs even when the other fails;
+# the logs are printed after.
+SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/signoff/logs
 signoff: final
 	@status=0; \
-	$(MAKE) --no-print-directory eco-synth eco || status=1; \
 	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full > $(SIGNOFF_LOGS)/full.log 2>&1 & \
 	full=$$!; \
 	( part=0; \
-	  signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/eco1 || part=1; \
-	  $(MAKE) --no-print-directory eco-bench-r10 || part=1; \
-	  exit $$part ) > $(SIGNOFF_LOGS)/eco1.log 2>&1 & \
-	eco1=$$!; \
-	( part=0; \
-	  $(MAKE) --no-print-directory measure DB=$(ECO1_DB)/6_final.odb SPEF=$(ECO1_DB)/6_final.spef \
-	      RESET_SIM_RTL=$(abspath $(ECO1_SRC))/rtl || part=1; \
-	  $(MAKE) --no-print-directory -j 4 handoff HANDOFF_STAGE=$(ECO1_DB) SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG) || part=1; \
-	  $(MAKE) --no-print-directory -j 4 model-check HANDOFF_STAGE=$(ECO1_DB) || part=1; \
+	  $(MAKE) --no-print-directory measure SPEF=$(abspath $(STAGE_DIR))/6_final.spef || part=1; \
+	  $(MAKE) --no-print-directory -j 4 handoff || part=1; \
+	  $(MAKE) --no-print-directory -j 4 model-check || part=1; \
 	  exit $$part ) > $(SIGNOFF_LOGS)/views.log 2>&1 & \
 	views=$$!; \
-	wait $$full || status=1; wait $$eco1 || status=1; wait $$views || status=1; \
-	for part in full eco1 views; do echo "== $$part"; cat $(SIGNOFF_LOGS)/$$part.log; done; \
+	wait $$full || status=1; wait $$views || status=1; \
+	for part in full views; do echo "== $$part"; cat $(SIGNOFF_LOGS)/$$part.log; done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
 
 clean:
 	rm -rf build/*
 
-# The test command: what CI runs on every landing. The bench, coverage and mutants (8 cores), then the ECO's bench
-# on the patched copy, run beside the flow through global placement (6 threads, not timing-driven), whose database
-# then takes the early run and the floorplan check.
+# The test command: what CI runs on every landing. The bench, coverage and mutants (8 cores), run beside the
+# flow through global placement (6 threads, not timing-driven), whose database then takes the early run and the
+# floorplan check.
 CI_FLOW_THREADS ?= 6
 ci: model
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-bench ci-flow
@@ -82,8 +71,6 @@ ci: model
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/marten_corr_eco1.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco1
 
 ci-flow:
 	$(MAKE) --no-print-directory gpl FLOW_THREADS=$(CI_FLOW_THREADS) GPL_TIMING_DRIVEN=0

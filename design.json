@@ -121,7 +121,8 @@
       "+test=lanes",
       "+test=ahb",
       "+test=resets_min",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=sweep"
     ]
   },
   "spec": "doc/plan.rst",

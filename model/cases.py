@@ -11,11 +11,15 @@ PURPOSES = {
              "cover most lags and bins; odd RELEASE_DELAY and a small SHIFT that keeps the sums' low bits",
     "track_strong": "strong target 4.1 samples and 0.4 bin off centre, centred at acquisition and settled by the track loop",
     "track_weak": "the track_strong geometry 30 dB weaker with the same gains, settling the same way",
-    "acquire": "acquisition steps by CODE_STEP, finds the target 18 whole lags off centre, centres and holds track",
+    "acquire": "acquisition steps by CODE_STEP from the newest setting, finds the target three windows from "
+               "CODE_PHASE_INIT at dwell 4, 10 whole lags off centre, centres it at dwell 6 and holds track",
     "shift_change": "two targets in track while SHIFT changes from 5 to 6 at dwell 2 through the dwell record",
     "reacquire": "transmitter five codes ahead of the core, so acquisition must find code index 3",
     "loss": "target gone after dwell 2, two weak dwells end track and acquisition resumes stepping",
     "errors": "two targets with PHY error flags on scattered words, whose samples are zeroed",
+    "sweep": "CODE_STEP left at its reset value (LAGS) and TRACK_EN clear, one new window a dwell; the sweep "
+             "reports a target at 48, between two windows of a step of 56, and one at 210, and after each of "
+             "these peaks over ACQ_THRESHOLD the step still starts from the newest setting",
 }
 
 
@@ -33,6 +37,8 @@ class Scenario:
     detection_range: tuple = (0, 64)
     detected_lags: list = field(default_factory=list)
     detected_bins: list = field(default_factory=list)
+    reported_targets: list = field(default_factory=list)
+    above_acq_dwells: list = field(default_factory=list)
 
     @property
     def purpose(self):
@@ -105,21 +111,23 @@ def scenarios(lags):
             settle=True,
         ))
 
-    # acquisition from an offset
+    # acquisition from three windows away
     phase = 200
     nco = bins(1)
+    delay = window_delay(phase + 3 * lags, 10)
     result.append(Scenario(
         name="acquire",
         stimulus=Stimulus(
             code_seed=0x7F4A7C15,
-            targets=[Target(window_delay(phase + lags, 10), polar(200, -30), polar(160, 75), (nco + bins(-2.2)) & MASK32)],
+            targets=[Target(delay, polar(200, -30), polar(160, 75), (nco + bins(-2.2)) & MASK32)],
             noise_seed=0x0F1E2D3C,
         ),
         config=Config(shift=6, code_step=lags, acq_threshold=0x01000000, track_threshold=0x00800000,
                       det_threshold=0x00400000, loss_dwells=4, gains=0x22, code_phase_init=phase, nco_init=nco),
-        dwells=6,
-        actions=["step", "step", "acquired", "ignored", "track", "track"],
-        centred_dwells=[4, 5],
+        dwells=8,
+        actions=["step", "step", "step", "step", "acquired", "ignored", "track", "track"],
+        centred_dwells=[6, 7],
+        reported_targets=[delay],
     ))
 
     # SHIFT change through the dwell record
@@ -203,5 +211,27 @@ def scenarios(lags):
         dwells=4,
         actions=["acquired", "ignored", "track", "track"],
         centred_dwells=[2, 3],
+    ))
+
+    # sweep at the reset step with TRACK_EN clear
+    nco = bins(1)
+    result.append(Scenario(
+        name="sweep",
+        stimulus=Stimulus(
+            code_seed=0x4F1BBCDD,
+            targets=[
+                Target(48, polar(200, 40), polar(170, -50), (nco + bins(3.1)) & MASK32),
+                Target(210, polar(190, 160), polar(180, 70), (nco + bins(-4.3)) & MASK32),
+            ],
+            noise_seed=0x2B7E1516,
+        ),
+        config=Config(shift=6, code_step=None, acq_threshold=0x01000000, track_threshold=0x00800000,
+                      det_threshold=0x00400000, loss_dwells=4, gains=0x11, code_phase_init=0, nco_init=nco,
+                      control=0x0),
+        dwells=9,
+        actions=["step"] * 9,
+        final_mode=0,
+        reported_targets=[48, 210],
+        above_acq_dwells=[2, 6],
     ))
     return result

@@ -228,7 +228,7 @@ def signed_bin(bin_index):
 class Config:
     shift: int = 0
     release_delay: int = 18
-    code_step: int = 56
+    code_step: int = None
     acq_threshold: int = 0x00100000
     track_threshold: int = 0x00080000
     det_threshold: int = 0x00100000
@@ -237,6 +237,11 @@ class Config:
     code_phase_init: int = 0
     nco_init: int = 0
     control: int = 0x1
+
+    def step_samples(self, lags):
+        """CODE_STEP in samples; left at its reset value (None) it is LAGS."""
+        value = lags if self.code_step is None else self.code_step
+        return value & (SEQUENCE_SAMPLES - 1)
 
     @property
     def code_gain(self):
@@ -289,10 +294,15 @@ class TrackState:
         self.next_frequency = config.nco_init & MASK32
 
     def update(self, record, peak, config, lags):
-        """Apply one dwell's results; returns the name of the case taken."""
+        """Apply one dwell's results; returns the name of the case taken.
+
+        next_phase still holds the setting of the dwell in flight, P(d+1), which is where an
+        acquisition step starts. Centring, track and the step out of a lost track start from
+        the dwell's own setting.
+        """
         if record.epoch != self.epoch:
             return "ignored"
-        step = (config.code_step & (SEQUENCE_SAMPLES - 1)) << 8
+        step = config.step_samples(lags) << 8
         centre = lags // 2
         bins = signed_bin(peak.bin)
 
@@ -302,7 +312,7 @@ class TrackState:
                 self.next_frequency = (record.frequency + bins * BIN_STEP) & MASK32
                 self.enter(1)
                 return "acquired"
-            self.next_phase = (record.phase + step) % PHASE_MODULUS
+            self.next_phase = (self.next_phase + step) % PHASE_MODULUS
             self.next_frequency = record.frequency
             return "step"
 

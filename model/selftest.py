@@ -302,8 +302,10 @@ def track_table_rows():
     track = model.TrackState()
     track.reset(config)
 
+    # acquisition step from the setting of the dwell in flight
+    track.next_phase = 1020 << 8
     assert track.update(make_record(track), make_peak(10, 0, 100), config, 56) == "step"
-    assert track.next_phase == (1000 + 56) << 8 and track.mode == 0
+    assert track.next_phase == (1020 + 56) << 8 and track.mode == 0
 
     epoch = track.epoch
     record = make_record(track, frequency=0x10)
@@ -325,14 +327,122 @@ def track_table_rows():
 
 
 @check
+def step_base_by_case():
+    """Acquisition steps start from the newest setting, every other update from the dwell's own."""
+    own = 1000 << 8
+    newest = 1040 << 8
+    cases = (
+        (0, 0x1, make_peak(5, 0, 10), "step", newest + (40 << 8)),
+        (0, 0x0, make_peak(5, 0, 500), "step", newest + (40 << 8)),
+        (0, 0x1, make_peak(5, 0, 500), "acquired", own + ((5 - 20) << 8)),
+        (1, 0x1, make_peak(20, 0, 500), "track", own),
+        (1, 0x1, make_peak(20, 0, 10), "lost", own + (40 << 8)),
+    )
+    for mode, control, peak, action, phase in cases:
+        config = model.Config(code_step=40, acq_threshold=100, track_threshold=50, loss_dwells=1, control=control)
+        track = model.TrackState()
+        track.reset(config)
+        track.mode = mode
+        track.next_phase = newest
+        record = make_record(track, phase=own)
+        assert track.update(record, peak, config, 40) == action, (mode, control, action)
+        assert track.next_phase == phase, (action, track.next_phase >> 8)
+
+
+@check
+def code_step_reset_value_is_lags():
+    for lags in (40, 56, 64):
+        assert model.Config().step_samples(lags) == lags
+    assert model.Config(code_step=0).step_samples(40) == 0
+    assert model.Config(code_step=16384 + 12).step_samples(40) == 12
+
+
+@check
 def track_settings_wrap_and_defaults():
     config = model.Config(code_step=56, acq_threshold=0, loss_dwells=0, gains=0, control=0)
     assert config.loss_limit == 1 and config.code_gain == 1 and config.freq_gain == 1
     track = model.TrackState()
     track.reset(config)
+    track.next_phase = (16383 << 8) + 7
     record = make_record(track, phase=(16383 << 8) + 7)
     assert track.update(record, make_peak(40, 0, 1 << 31), config, 56) == "step"
     assert track.next_phase == (55 << 8) + 7
+
+
+def dwell_settings(config, lags, peak_of, dwells, restart_dwell=None):
+    """Dwell records of the model's two-dwell pipeline, with peaks given per record.
+
+    A restart at restart_dwell acts at that dwell's latch point, as CONTROL.RESTART does.
+    """
+    track = model.TrackState()
+    track.reset(config)
+    records = []
+    pending = None
+    for dwell in range(dwells):
+        if dwell == restart_dwell:
+            track.restart(config)
+        record = model.DwellRecord(dwell, track.mode, track.epoch, track.next_phase, track.next_frequency, 0, 0)
+        if pending is not None:
+            track.update(pending, peak_of(pending), config, lags)
+        records.append(record)
+        pending = record
+    return records
+
+
+def window_peak(targets, lags, power=1000):
+    """Peak of a window: a strong peak at the lag of the first target inside it, else nothing."""
+    def peak_of(record):
+        start = record.phase >> 8
+        for delay, first, end in targets:
+            lag = (delay - start) % model.SEQUENCE_SAMPLES
+            if lag < lags and first <= record.number < end:
+                return make_peak(lag, 0, power)
+        return make_peak(0, 0, 0)
+    return peak_of
+
+
+@check
+def one_new_phase_a_dwell():
+    """Review row E1: CODE_STEP 40, CODE_PHASE_INIT 0, TRACK_EN clear, target at 210."""
+    config = model.Config(code_step=40, acq_threshold=100, control=0)
+    records = dwell_settings(config, 40, window_peak([(210, 0, 99)], 40), 10)
+    phases = [record.phase >> 8 for record in records]
+    assert phases == [0, 0, 40, 80, 120, 160, 200, 240, 280, 320], phases
+    assert all(record.mode == 0 for record in records)
+
+
+@check
+def dwells_to_centre():
+    """A target k windows from CODE_PHASE_INIT is found by dwell k + 1 and centred at dwell k + 3."""
+    for lags in (40, 56):
+        for k in range(1, 7):
+            config = model.Config(acq_threshold=100, track_threshold=50, code_phase_init=300)
+            delay = 300 + k * lags + 10
+            records = dwell_settings(config, lags, window_peak([(delay, 0, 99)], lags), k + 5)
+            found = [record.number for record in records if record.mode == 0 and window_peak([(delay, 0, 99)], lags)(record).power]
+            centred = [record.number for record in records if record.mode == 1]
+            assert found[0] == k + 1, (lags, k, found)
+            assert centred[0] == k + 3 and (records[k + 3].phase >> 8) == delay - lags // 2, (lags, k, centred)
+
+
+@check
+def first_phase_twice_after_restart_and_loss():
+    lags = 40
+    config = model.Config(acq_threshold=100, track_threshold=50, loss_dwells=1, code_phase_init=1000)
+
+    # lock at dwell 1 on a target at the window centre, gone from dwell 4 on: dwell 4 loses it
+    records = dwell_settings(config, lags, window_peak([(1020, 0, 4)], lags), 12)
+    phases = [record.phase >> 8 for record in records]
+    modes = [record.mode for record in records]
+    assert modes == [0, 0, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0], modes
+    assert phases[6] == phases[4] + lags and phases[7] == phases[6], phases
+    assert [phases[dwell + 1] - phases[dwell] for dwell in range(7, 11)] == [lags] * 4, phases
+
+    # restart at dwell 5 while stepping: the dwell in flight is dropped
+    config = model.Config(code_step=40, acq_threshold=100, code_phase_init=5000)
+    records = dwell_settings(config, lags, window_peak([], lags), 10, restart_dwell=5)
+    phases = [record.phase >> 8 for record in records]
+    assert phases == [5000, 5000, 5040, 5080, 5120, 5000, 5000, 5040, 5080, 5120], phases
 
 
 def dirichlet_powers(offset):
@@ -415,7 +525,7 @@ def stream_word_fields():
 
 
 @check
-def dwell_settings_follow_two_dwell_rule():
+def acquire_case_settings():
     scenario = [item for item in scenarios(56) if item.name == "acquire"][0]
     chips = model.code_chips(scenario.stimulus.code_seed)
     words = lane_words(scenario.stimulus, chips, scenario.dwells * model.WORDS_PER_DWELL)
@@ -423,9 +533,10 @@ def dwell_settings_follow_two_dwell_rule():
     phases = [result.record.phase >> 8 for result in results]
     step = scenario.config.code_step
     start = scenario.config.code_phase_init
-    assert phases[:4] == [start, start, start + step, start + step]
-    assert phases[4] == phases[5] == start + step + results[2].peak.lag - 28
-    assert [result.record.mode for result in results] == [0, 0, 0, 0, 1, 1]
+    assert phases[:6] == [start, start, start + step, start + 2 * step, start + 3 * step, start + 4 * step], phases
+    assert phases[6] == phases[7] == start + 3 * step + results[4].peak.lag - 28
+    assert [result.record.mode for result in results] == [0, 0, 0, 0, 0, 0, 1, 1]
+    assert results[6].peak.lag == 28
 
 
 def main():

@@ -387,7 +387,7 @@ module marten_corr #(
     wire [31:0] link_rdata;
     wire        core_in_reset;
 
-    mc_ahb_slave u_ahb (
+    mc_ahb_slave #(.LAGS(LAGS)) u_ahb (
         .hclk          (hclk),
         .hresetn       (hresetn),
         .hsel          (hsel),
@@ -410,7 +410,7 @@ module marten_corr #(
         .core_in_reset (core_in_reset)
     );
 
-    mc_core_regs u_regs (
+    mc_core_regs #(.LAGS(LAGS)) u_regs (
         .clk                   (core_clk),
         .rst                   (core_rst),
         .link_req              (link_req),

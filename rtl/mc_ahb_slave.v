@@ -5,7 +5,9 @@
 // until the core answers. After hresetn and after every core reset we send
 // the whole configuration image and an image-done operation, and core-side
 // accesses get ERROR until that has been acknowledged.
-module mc_ahb_slave (
+module mc_ahb_slave #(
+    parameter LAGS = 56
+) (
     input  wire        hclk,
     input  wire        hresetn,
     input  wire        hsel,
@@ -53,6 +55,9 @@ module mc_ahb_slave (
     reg [2:0]  shift;
     reg [5:0]  release_delay;
     reg [13:0] code_step;
+
+    // CODE_STEP resets to the window, as in the core's copy
+    localparam [13:0] CODE_STEP_RESET = LAGS;
     reg [31:0] acq_threshold;
     reg [31:0] track_threshold;
     reg [31:0] det_threshold;
@@ -256,7 +261,7 @@ module mc_ahb_slave (
         if (!hresetn) begin
             shift <= 3'd0;
             release_delay <= 6'd18;
-            code_step <= 14'd56;
+            code_step <= CODE_STEP_RESET;
             acq_threshold <= 32'h0010_0000;
             track_threshold <= 32'h0008_0000;
             det_threshold <= 32'h0010_0000;

@@ -4,7 +4,9 @@
 // must stay up from capture to completion, otherwise it was withdrawn by the
 // AHB side and is finished without an acknowledge. Code-memory accesses are
 // passed to the code generator, and status counters saturate.
-module mc_core_regs (
+module mc_core_regs #(
+    parameter LAGS = 56
+) (
     input  wire        clk,
     input  wire        rst,
     input  wire        link_req,
@@ -66,6 +68,9 @@ module mc_core_regs (
     localparam C_SHIFT = 0;
     localparam C_RELEASE_DELAY = 1;
     localparam C_CODE_STEP = 2;
+
+    // CODE_STEP resets to the window, so that a sweep at the reset value leaves no phase unsearched
+    localparam [13:0] CODE_STEP_RESET = LAGS;
     localparam C_ACQ_THRESHOLD = 3;
     localparam C_TRACK_THRESHOLD = 4;
     localparam C_DET_THRESHOLD = 5;
@@ -259,7 +264,7 @@ module mc_core_regs (
             restart_cmd <= 1'b0;
             cfg_shift <= 3'd0;
             cfg_release_delay <= 6'd18;
-            cfg_code_step <= 14'd56;
+            cfg_code_step <= CODE_STEP_RESET;
             cfg_acq_thr <= 32'h0010_0000;
             cfg_track_thr <= 32'h0008_0000;
             cfg_det_thr <= 32'h0010_0000;

@@ -1,7 +1,11 @@
 // Search and track control.
 // Each dwell result is checked against the current mode epoch and, if it is
-// current, turned into the next code phase and NCO word, always starting from
-// the setting that the dwell itself ran with. A short sequencer compares the
+// current, turned into the next code phase and NCO word. An acquisition step
+// starts from the newest setting, the one in the next-setting register (the
+// setting of the dwell in flight): the dwell's own-setting register is loaded
+// from it again in the state before the add. Centring on a peak, the track
+// updates and the step that a loss of lock makes start from the setting that
+// the dwell itself ran with. A short sequencer compares the
 // peak with the thresholds, runs the shared divider for the code and the
 // frequency fractions, and then forms and adds the correction. A restart
 // overrides everything and aborts a computation in progress.
@@ -139,6 +143,11 @@ module mc_track #(
     wire acq_lock = !track_mode && above_acq && cfg_track_en;
     wire track_lost = track_mode && below_track && loss_next >= {1'b0, loss_limit};
 
+    // An acquisition step (no peak over the threshold, or a peak with TRACK_EN clear) starts from the newest
+    // setting: acquisition mode and not a lock. The loss-of-lock step is taken in track mode and keeps the
+    // dwell's own setting.
+    wire step_from_next = !track_mode && !acq_lock;
+
     // Sequencer
     always @(posedge clk) begin
         if (rst) begin
@@ -192,6 +201,13 @@ module mc_track #(
             doppler_plus <= res_dp;
             dwell_p <= rec_p;
             dwell_f <= rec_f;
+        end
+
+        // In the state before the add, an acquisition step loads the dwell's own setting again from the
+        // next-setting register, so that the add below starts from the setting of the dwell in flight. The
+        // multiplexer on the adder's input that this stands in for had no room at the slow corner.
+        if (state == S_DELTA && step_from_next) begin
+            dwell_p <= next_p;
         end
     end
 

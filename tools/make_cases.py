@@ -22,8 +22,9 @@ PARAMETER_NAMES = [
     "lane_words", "output_words", "dwells", "lags", "shift", "release_delay", "code_step",
     "acq_threshold", "track_threshold", "det_threshold", "loss_dwells", "gains", "code_phase_init",
     "nco_init", "control", "shift_change_dwell", "shift_change_value", "final_code_phase",
-    "final_nco_word", "final_mode", "error_words",
+    "final_nco_word", "final_mode", "error_words", "code_step_at_reset", "target_phase_0", "target_phase_1",
 ]
+NO_TARGET = 0xFFFFFFFF
 
 
 def discriminators(result, lags):
@@ -48,6 +49,15 @@ def check(scenario, results, track, lags):
         code_error, freq_error = discriminators(results[-1], lags)
         if abs(code_error) > 128 or abs(freq_error) > 40:
             failures.append(f"not settled: code error {code_error}, frequency error {freq_error} (1/256)")
+    for dwell in scenario.above_acq_dwells:
+        if results[dwell].peak.power <= scenario.config.acq_threshold:
+            failures.append(f"dwell {dwell} peak {results[dwell].peak.power} not above ACQ_THRESHOLD")
+    for delay in scenario.reported_targets:
+        lag = first_window_lag(results, delay, lags)
+        if lag is None:
+            failures.append(f"no acquisition window holds the target at {delay}")
+        elif not any(detection[0] == lag[1] for detection in results[lag[0]].detections):
+            failures.append(f"dwell {lag[0]} has no detection of the target at {delay} (lag {lag[1]})")
     low, high = scenario.detection_range
     for result in results:
         count = len(result.detections)
@@ -60,6 +70,15 @@ def check(scenario, results, track, lags):
             if not any(detection[1] == bin_index for detection in result.detections):
                 failures.append(f"dwell {result.record.number} has no detection in bin {bin_index}")
     return failures
+
+
+def first_window_lag(results, delay, lags):
+    """(dwell, lag) of the first acquisition dwell whose window holds a target delay, or None."""
+    for result in results:
+        lag = (delay - (result.record.phase >> 8)) % model.SEQUENCE_SAMPLES
+        if result.record.mode == 0 and lag < lags:
+            return result.record.number, lag
+    return None
 
 
 def write_lines(path, lines):
@@ -79,12 +98,13 @@ def lane_lines(words):
 def parameters(scenario, word_count, words, track, lags, error_count):
     config = scenario.config
     change_dwell, change_value = scenario.shift_change or (NO_SHIFT_CHANGE, 0)
+    targets = (scenario.reported_targets + [NO_TARGET, NO_TARGET])[:2]
     values = [
-        word_count, len(words), scenario.dwells, lags, config.shift, config.release_delay, config.code_step,
+        word_count, len(words), scenario.dwells, lags, config.shift, config.release_delay, config.step_samples(lags),
         config.acq_threshold, config.track_threshold, config.det_threshold, config.loss_dwells, config.gains,
         config.code_phase_init, config.nco_init, config.control, change_dwell, change_value,
-        track.next_phase, track.next_frequency, track.mode, error_count,
-    ]
+        track.next_phase, track.next_frequency, track.mode, error_count, int(config.code_step is None),
+    ] + targets
     values += [0] * (PARAMETER_WORDS - len(values))
     return [f"{value & 0xFFFFFFFF:08x}" for value in values]
 
