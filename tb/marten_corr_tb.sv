@@ -1061,7 +1061,7 @@ module marten_corr_tb;
         int group;
         int position;
         case_name = name;
-        directory = {"build/eco1/src/tests/cases/", name, "/"};
+        directory = {"tests/cases/", name, "/"};
         foreach (params[index])
             params[index] = 32'hFFFF_FFFF;
         for (int file_index = 0; file_index < 4; file_index++) begin
