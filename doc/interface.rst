@@ -99,6 +99,8 @@ or a core-side access while the link is down gets the two-cycle ERROR
 response. IDLE and BUSY transfers get a zero-wait OKAY.
 
 Registers marked *hclk* are answered by the slave with no wait state.
+Configuration registers are read from its register file in the same way,
+also while the link is down.
 Accesses marked *core* cross to ``core_clk`` through a request-acknowledge
 handshake and hold ``hreadyout`` low until the core answers, typically 8 to
 12 ``hclk`` cycles. A write to a configuration register is complete when
@@ -110,7 +112,9 @@ The link is up once the register image sent after a reset of either side
 has been acknowledged by the core. It goes down after ``hresetn``, and when
 the core enters reset, seen at the hclk side through the core's reset
 synchronizer and two ``hclk`` flip-flops (about 3 ``hclk`` cycles). An
-access that starts in that interval ends with ERROR. Since ``hresetn``
+access that starts in that interval ends with ERROR. After ``hresetn``,
+LINK[1] may read 1 for up to three ``hclk`` cycles while the core's state
+passes those flip-flops. Since ``hresetn``
 returns ``RELEASE_DELAY`` to its reset value, a resent image that changes it
 restarts the read schedule and acquisition at the next strobe.
 
@@ -144,7 +148,7 @@ Register map
      - ``RELEASE_DELAY``
      - RW, core write
      - 18
-     - [5:0] core cycles from the strobe to the first buffer read, less one; a change restarts the read schedule at the next strobe. Values below 14 make the latest lane late (0 acts as 1)
+     - [5:0] core cycles from the strobe to the first buffer read, less one; every write that changes it restarts the read schedule at the next strobe, even if a later write restores the old value. Values below 14 make the latest lane late (0 acts as 1)
    * - 0x018
      - ``CODE_STEP``
      - RW, core write
@@ -169,12 +173,12 @@ Register map
      - ``LOSS_DWELLS``
      - RW, core write
      - 4
-     - [3:0] weak dwells in a row that end track (0 reads as 1)
+     - [3:0] weak dwells in a row that end track (0 acts as 1 and reads back as 0)
    * - 0x02C
      - ``GAINS``
      - RW, core write
      - 0x11
-     - [2:0] CODE_GAIN, [6:4] FREQ_GAIN, right shifts (0 reads as 1)
+     - [2:0] CODE_GAIN, [6:4] FREQ_GAIN, right shifts (0 acts as 1 and reads back as 0)
    * - 0x030
      - ``CODE_PHASE_INIT``
      - RW, core write
@@ -189,12 +193,12 @@ Register map
      - ``CONTROL``
      - RW, core write
      - 0x1
-     - [0] TRACK_EN; [1] RESTART, write 1 to restart acquisition at the next latch point, reads 0
+     - [0] TRACK_EN; [1] RESTART, reads 0. Writing 1 restarts track control at the write. The next setting takes ``CODE_PHASE_INIT`` and ``NCO_INIT`` as they stand then, ``CODE_PHASE``, ``NCO_WORD`` and STATUS[8] show the restart at once, and the first dwell after the next latch point runs with these values. Later writes to ``CODE_PHASE_INIT`` and ``NCO_INIT`` wait for the next restart
    * - 0x080
      - ``STATUS``
      - R, core
      -
-     - [3:0] lane usable, [7:4] lane overrun seen, [8] mode (1 track), [9] register image received (link up at the core), [10] read schedule running
+     - [3:0] lane usable, [7:4] lane overrun seen, [8] track control's mode (1 track), which changes when a dwell's results are used or at a restart, [9] register image received (link up at the core), [10] read schedule running
    * - 0x084
      - ``LANE_LATENCY``
      - R, core
@@ -224,7 +228,7 @@ Register map
      - ``DWELL``
      - R, core
      - 0
-     - [15:0] number of the dwell now being received
+     - [15:0] number of the dwell whose first sample was unpacked last
    * - 0x09C
      - ``CODE_PHASE``
      - R, core
@@ -241,9 +245,12 @@ Register map
      -
      - word (address - 0x400) / 4, chips 32a to 32a + 31 in bits 0 to 31
 
-Counters clear only at ``core_rst_n``. Configuration writes take effect at
-the next dwell start, except ``RELEASE_DELAY``, ``CODE_PHASE_INIT`` and
-``NCO_INIT`` (see their fields).
+Counters clear only at ``core_rst_n``. ``SHIFT`` and ``DET_THRESHOLD`` take
+effect at the next dwell start. ``CODE_STEP``, ``ACQ_THRESHOLD``,
+``TRACK_THRESHOLD``, ``LOSS_DWELLS``, ``GAINS`` and ``TRACK_EN`` take effect
+when track control next uses a dwell's results. ``RELEASE_DELAY``,
+``CODE_PHASE_INIT``, ``NCO_INIT`` and ``CONTROL.RESTART`` act as their
+fields say.
 
 Where requests meet
 -------------------
@@ -251,8 +258,10 @@ Where requests meet
 * Code-SRAM write against the code reader: the reader has priority and the
   write takes the next free cycle. A dwell in progress sees the word before
   or after the write, and the order is free.
-* Configuration write during a dwell: staged at once, applied at the next
-  dwell start (``SHIFT`` and ``DET_THRESHOLD`` through the dwell's record).
+* Configuration write during a dwell: staged at once. ``SHIFT`` and
+  ``DET_THRESHOLD`` apply from the next dwell start through the dwell's
+  record, and the track-control registers from the next dwell results that
+  track control uses.
 * Status read against a status update: the read returns the value in the
   core cycle that serves it, before or after an update in that cycle; the
   order is free.

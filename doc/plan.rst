@@ -108,7 +108,8 @@ What the other domains see:
   captures a half-changed address or data word. After ``hresetn`` the hclk
   side starts no request until the core's acknowledge is low.
 * No port accepts a transfer while the logic behind it is in reset:
-  ``det_tvalid`` is low during ``core_rst_n``, ``hreadyout`` is high and no
+  ``det_tvalid`` falls at the fourth ``core_clk`` edge after ``core_rst_n``
+  is asserted and stays low while it is asserted, ``hreadyout`` is high and no
   transfer is taken during ``hresetn``, and a lane writes nothing in reset.
 
 Lane receiver
@@ -144,25 +145,30 @@ XOR of its sample's ten bits.
 The lane also receives the core's read pointer in Gray code through a
 two-flop synchronizer. While that pointer is moving (it changes once per lane
 cycle when the core reads), a write made with an occupancy
-(write pointer minus read pointer, modulo 64) above 24 is reported to the
+(the write pointer after the write minus the synchronized read pointer,
+modulo 64) above 24 is reported to the
 core as an overrun event.
 
 Release and unpack
 ------------------
 
 The core counts cycles in periods of 2,048 from the first period strobe that
-it accepts. The first strobe accepted after reset, after a restart or after
-a ``RELEASE_DELAY`` change starts the read schedule. Later strobes are only
+it accepts. The first strobe accepted after reset or after a
+``RELEASE_DELAY`` change starts the read schedule. Later strobes are only
 checked: a strobe that arrives when the period counter is not at a period
 start is counted in ``STROBE_ERRORS``, realigns the counter, restarts the
 read schedule at that strobe and restarts acquisition. A missing strobe is
-not an error.
+not an error. ``CONTROL.RESTART`` restarts acquisition only, and the read
+schedule, the dwell numbers and the NCO phase go on.
 
 Let edge E0 be the ``core_clk`` edge that samples the accepted strobe at the
 pin. The elastic buffers capture read address 0 at edge E0 + RD + 1, where RD
 is ``RELEASE_DELAY``, and one further word every four cycles, for all four
 lanes in the same cycle. The read pointer is 6 bits and runs continuously;
-it leaves the core in Gray code towards each lane.
+it leaves the core in Gray code towards each lane. At a restart the old
+schedule's last read is at edge E0 + 1 at the latest, every sample not
+unpacked by that edge is dropped, and the read pointer then holds until
+address 0 is read.
 
 For each word read, lane N's state is judged from its synchronized write
 pointer W and the read pointer R. The occupancy is (W - R) modulo 64. A word
@@ -184,12 +190,15 @@ across restarts, see below). Each sample carries a tag:
 * first of dwell (n mod 32768 = 0) and the dwell parity
 * restart (the first sample of a schedule), so that the partial period in the
   accumulators at a restart is discarded
-* marker, the OR of the usable lanes' marker bits on the first sample of a word
+* marker, the OR of the usable lanes' marker bits on the first sample of a
+  word (a word zeroed for its error flag or parity keeps its marker)
 
-Dwell numbers count from 0 after ``core_rst_n``. A dwell that a restart cuts
-short gives no results, and the first dwell of the new schedule takes its
-number again. It therefore writes the same period-buffer half, never the
-half that the Doppler engine may still be reading for the dwell before.
+Dwell numbers count from 0 after ``core_rst_n``. A restart cuts the current
+dwell short unless the first word of the next dwell was read before the
+restart's edge E0. A dwell cut short gives no results, and the first dwell
+of the new schedule takes its number again. It therefore writes the same
+period-buffer half, never the half that the Doppler engine may still be
+reading for the dwell before.
 
 Dwell settings
 --------------
@@ -198,11 +207,14 @@ At each dwell start the core applies one set of values, the dwell settings,
 and keeps them in a record for that dwell (two records, by dwell parity):
 dwell number, mode (acquisition or track), mode epoch, code phase P, NCO
 frequency word F, ``SHIFT`` and ``DET_THRESHOLD``. The other configuration
-registers are taken from the staged configuration when they are used.
+registers are taken from the staged configuration when they are used. A
+``SHIFT`` or ``DET_THRESHOLD`` write staged by the time a dwell's first
+sample is unpacked applies to that dwell.
 
-Track control writes the next setting (P and F). The next setting is latched
-256 samples before each dwell start (n mod 32768 = 32,512), and the latched
-value is applied at that dwell start. At a restart the latch takes the
+Track control writes the next setting (P and F). The next setting is latched,
+with track control's mode and epoch, as sample 32,512 of each dwell is
+unpacked (n mod 32768 = 32,512), and the latched value is applied at the
+next dwell start. At a restart the latch takes the
 restart values three cycles after E0, which track control has set within
 two cycles of the restart, so that the code generator can fetch the first
 words before sample 0.
@@ -276,8 +288,10 @@ Correlator bank
 
 A code chain delays the chip stream by one sample per lag and is shared by
 both polarizations: lag k sees c_k(n) = b(n - k), with b = 0 before sample 0
-of the first schedule after reset. Across a dwell start, lag k therefore uses
-the previous dwell's code for the new dwell's first k samples.
+of the first schedule after reset. After a later restart, the chips that
+lag k uses for the schedule's first k samples are free. Across a dwell
+start, lag k uses the previous dwell's code for the new dwell's first k
+samples.
 
 Each lag cell of each polarization keeps an I and a Q accumulator and adds
 the code-signed derotated sample every cycle:
@@ -412,7 +426,7 @@ rounding, and 22-bit signed values hold every stage. Bin b's power is
 
 The twiddle magnitude is slightly above 16,384, so a shifted component can
 reach 23,172 and a term 23,172^2, just above 2^29. Four such terms stay
-below 2^31, so P fits 32 bits unsigned.
+below 2^32, so P fits 32 bits unsigned.
 
 Peak search
 -----------
@@ -508,21 +522,25 @@ e_freq * 2^9 is the frequency error in F units.
      - unchanged
      - unchanged
      - track (loss count + 1)
-   * - track, peak below ``TRACK_THRESHOLD``, loss count + 1 = ``LOSS_DWELLS``
+   * - track, peak below ``TRACK_THRESHOLD``, loss count + 1 at least ``LOSS_DWELLS``
      - P(d) + CODE_STEP * 256
      - F(d)
      - acquisition
 
 P wraps modulo 2^22 (16,384 samples) and F modulo 2^32. The gains are
-shifts of 1 to 7 (0 reads as 1), so each loop is stable:
-x(n+2) = (1 - g) x(n) with g at most 1/2. A ``LOSS_DWELLS`` of 0 reads as 1.
+shifts of 1 to 7 (0 acts as 1 and reads back as 0), so each loop is stable:
+x(n+2) = (1 - g) x(n) with g at most 1/2. A ``LOSS_DWELLS`` of 0 acts as 1
+and reads back as 0.
 In acquisition F(d+1) equals F(d), so the acquisition row may take F from
 either.
 
-A restart sets P to ``CODE_PHASE_INIT`` * 256, F to ``NCO_INIT``, the mode to
-acquisition and changes the epoch. Restarts come from ``core_rst_n``, a
-misplaced strobe, a ``RELEASE_DELAY`` change (at the next strobe) and
-``CONTROL.RESTART`` (at the next latch point).
+A restart sets the next setting to P = ``CODE_PHASE_INIT`` * 256 and
+F = ``NCO_INIT``, as the two registers stand at the restart, sets the mode to
+acquisition and changes the epoch. Values written to them later wait for the
+next restart. Restarts come from ``core_rst_n``, a misplaced strobe, a
+``RELEASE_DELAY`` change (at the next strobe) and ``CONTROL.RESTART`` (at the
+write). The read schedule goes on through a ``CONTROL.RESTART``, so the first
+dwell to run with the restart values is the one after the next latch point.
 
 After a restart or a loss of lock the first acquisition phase is searched by
 two dwells, because the next setting does not change while the results of
