@@ -488,7 +488,7 @@ the add then starts from it as for every other update. The adder's input
 stays as release 1.0 timed it.
 
 Errors are in units of 1/256 sample or 1/256 bin. With peak lag k, peak bin
-b and bs = b for b < 8, else b - 16:
+b and bs = b for b < 8, else b - 16::
 
     frac(A, B) = sign(A - B) * floor(|A - B| * 256 / (A + B)),  0 if A + B = 0
     e_code = (k - LAGS/2) * 256 + frac(L, E)
