@@ -484,8 +484,7 @@ track.
 The track control makes the acquisition step without a second input to its
 code-phase adder: in the state before the add, an acquisition step loads
 the dwell's own-setting register again from the next-setting register, and
-the add then starts from it as for every other update. The adder's input
-stays as release 1.0 timed it.
+the add then starts from it as for every other update.
 
 Errors are in units of 1/256 sample or 1/256 bin. With peak lag k, peak bin
 b and bs = b for b < 8, else b - 16::
@@ -565,13 +564,6 @@ For example, with ``CODE_STEP`` = 40, ``CODE_PHASE_INIT`` = 0 and a target at
 210, dwell 6 runs at 200 and finds it at lag 10, and dwell 8 runs at P = 190
 with the target at lag 20. A whole search of the 16,384-sample sequence
 takes 16,384 / ``CODE_STEP`` dwells, 410 at ``LAGS`` = 40 (11.2 ms).
-
-Release 1.0 started every update, acquisition steps included, from dwell d's
-own setting. Dwells d and d+1 then ran at the same P in acquisition, so each
-phase was searched twice: a target k windows away was found at dwell 2k and
-centred at dwell 2k + 2, and a whole search took 820 dwells. Its
-``CODE_STEP`` reset to 56, the planned ``LAGS``, which at ``LAGS`` = 40 left 16
-of every 56 samples unsearched. It now resets to ``LAGS``.
 
 Lane latency
 ------------
