@@ -238,6 +238,11 @@ module mc_ahb_slave #(
                     image_word <= image_word + 4'd1;
                 end
             end
+
+            // Link down in the same edge that shows the core in reset, so LINK never reads both
+            if (core_in_reset_sync) begin
+                link_up <= 1'b0;
+            end
         end
     end
 

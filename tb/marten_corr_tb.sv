@@ -2031,6 +2031,8 @@ module marten_corr_tb;
         int refused;
         int completed;
         int rx_min_ps;
+        string link_reads;
+        logic link_in_reset;
         rx_min_ps = 4 * 4 * core_period_ps;
         full_reset();
         wait_link();
@@ -2057,9 +2059,34 @@ module marten_corr_tb;
         check_link_after("write and read after all resets");
         wait_status(32'h60F, 32'h60F, 6000, "schedule and lanes back after all resets");
 
-        // Core alone
+        // Core alone, with LINK read in every hclk cycle as the core enters reset
         random_traffic();
-        core_reset_pulse(10000);
+        ahb_align();
+        hsel = 1'b1;
+        haddr = A_LINK;
+        htrans = 2'b10;
+        hwrite = 1'b0;
+        hsize = 3'd2;
+        fork
+            core_reset_pulse(10000);
+        join_none
+        hclk_step();
+        link_reads = "";
+        link_in_reset = 1'b0;
+        for (int cycle = 0; cycle < 16; cycle++) begin
+            if (cycle == 15)
+                drive_idle();
+            hclk_step();
+            if (!s_hready || s_hresp)
+                fail($sformatf("LINK read in hclk cycle %0d of the core reset: hready %b, hresp %b", cycle, s_hready, s_hresp));
+            link_reads = {link_reads, $sformatf(" %0h", s_hrdata)};
+            if (s_hrdata[1])
+                link_in_reset = 1'b1;
+            if (s_hrdata[1:0] == 2'b11)
+                fail($sformatf("LINK reads 3 (link up and core in reset) as the core enters reset:%s", link_reads));
+        end
+        if (!link_in_reset)
+            fail($sformatf("LINK never showed the core in reset across core_rst_n:%s", link_reads));
         check_link_after("write and read after core reset");
         wait_status(32'h60F, 32'h60F, 6000, "schedule back after core reset");
 
