@@ -272,7 +272,7 @@ lengths, in mid-traffic.
    * - ``core_rst_n``
      - asynchronous, two-flop synchronizer in ``core_clk``
      - 12 ``core_clk`` and 4 ``hclk`` cycles (10 ns)
-     - It clears the whole core domain, including the read schedule, the counters, track control (back to acquisition), the configuration and the detection FIFO, and ``det_tvalid`` stays low. The AHB side reads the core as in reset, ends an outstanding core-side access with ERROR, and sends the register image again after the reset. Strobes are ignored until the image is applied.
+     - It clears the whole core domain, including the read schedule, the counters, track control (back to acquisition), the configuration and the detection FIFO, and ``det_tvalid`` stays low. The AHB side reads the core as in reset, ends an outstanding core-side access with ERROR (or OKAY with the served data if the core had already answered it), and sends the register image again after the reset. Strobes are ignored until the image is applied.
    * - ``rxN_rst_n``
      - asynchronous, two-flop synchronizer in ``rxN_clk``
      - 4 ``rxN_clk`` cycles (13.3 ns)

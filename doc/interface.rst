@@ -105,6 +105,9 @@ handshake and hold ``hreadyout`` low until the core answers, typically 8 to
 the core has staged it, and the register file then holds the new value. If
 ``core_rst_n`` is asserted while a core-side access is waiting, the access
 ends with ERROR and, for a write, the register file keeps its old value.
+An access that the core had already answered when it entered reset can
+still end OKAY, and a read then returns the word that the core served,
+since the core's read data register is not reset.
 
 The link is up once the register image sent after a reset of either side
 has been acknowledged by the core. It goes down after ``hresetn``, and when
@@ -258,7 +261,8 @@ Where requests meet
   order is free.
 * Back-pressure against a new dwell: see the detection stream rules. Dropped
   detections and merged dwells are counted in the summary.
-* ``core_rst_n`` during a handshake: the access ends with ERROR, and the
+* ``core_rst_n`` during a handshake: the access ends with ERROR, or OKAY
+  with the served data if the core answered it before the reset, and the
   image is resent. ``hresetn`` during a handshake: the core either performs
   the whole request with its unchanged payload or none of it; no new request
   starts until its acknowledge is low.

@@ -78,7 +78,7 @@ asynchronous one.
      - Minimum length
    * - ``core_rst_n``
      - asynchronous, two-flop synchronizer in ``core_clk``
-     - the whole core domain: read schedule, period and dwell counters, track control (back to acquisition), staged and applied configuration, counters, detection FIFO and stream
+     - the whole core domain: read schedule, period and dwell counters, track control (back to acquisition), staged and applied configuration, counters, detection FIFO and stream; not the register link's read data
      - 12 ``core_clk`` cycles and 4 ``hclk`` cycles (10 ns)
    * - ``rxN_rst_n``
      - asynchronous, two-flop synchronizer in ``rxN_clk``
@@ -93,7 +93,9 @@ What the other domains see:
 
 * During and after ``core_rst_n`` the hclk side reads the core as "in reset".
   A core-side access that is outstanding when the core enters reset ends with
-  an ERROR response and its request is withdrawn. Once the core leaves reset
+  an ERROR response and its request is withdrawn. One that the core had
+  already answered can instead end OKAY, a read with the data that the core
+  served. Once the core leaves reset
   the hclk side sends the whole register image again. Core-side accesses
   answer ERROR until the image is acknowledged. The core ignores period
   strobes until the image has been applied, so the read schedule never starts

@@ -228,11 +228,10 @@ module mc_core_regs #(
         end
     end
 
-    // Read data
+    // Read data, kept through a core reset: an access acknowledged just
+    // before the reset may still be completed with it on the AHB side.
     always @(posedge clk) begin
-        if (rst) begin
-            link_rdata <= 32'd0;
-        end else if (state == S_EXECUTE && !code_access) begin
+        if (state == S_EXECUTE && !code_access) begin
             link_rdata <= status_word;
         end else if (state == S_CODE && code_acc_done && !code_acc_we) begin
             link_rdata <= code_acc_rdata;

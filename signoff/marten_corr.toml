@@ -68,7 +68,7 @@ reason = "asynchronous resets, each into its domain's two-stage synchroniser and
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.link_wdata", "u_ahb.link_addr", "u_ahb.link_op", "u_regs.link_rdata"]
-reason = "register-link payload, held stable from before the request (or acknowledge) rises until after it falls; captured only on the synchronised request (core) or acknowledge (AHB)"
+reason = "register-link payload, held stable from before the request (or acknowledge) rises until after it falls, and cleared by no reset; captured only on the synchronised request (core) or acknowledge (AHB)"
 
 # Registers that synthesis merged or removed (first full pass: the final netlist has no register of
 # their own for these): a lane's write address, write pointer and next address are equal copies, its

@@ -2155,6 +2155,53 @@ module marten_corr_tb;
         if (refused == 0 || completed == 0)
             fail("core resets across the write gave only one outcome");
         check_link_after("write and read after the transfer resets");
+
+        // Core reset in each half core cycle of a code read: ERROR, or OKAY with the word served
+        reg_write(A_CODE + 12'h1CC, 32'hC888_DB5C);
+        reg_expect(A_CODE + 12'h1CC, 32'hFFFF_FFFF, 32'hC888_DB5C, "code word 115 before the read resets");
+        transfer_cycles = ((last_waits + 2) * 2500) / core_period_ps + 3;
+        refused = 0;
+        completed = 0;
+        for (int step = 0; step <= 2 * transfer_cycles; step++) begin
+            ahb_align();
+            address_edge = now_ps() - 300 + 2500;
+            pulse_done = 1'b0;
+            fork
+                begin
+                    wait_ps(address_edge + longint'(step) * core_period_ps / 2 - now_ps());
+                    core_reset_pulse(10000);
+                    pulse_done = 1'b1;
+                end
+            join_none
+            hsel = 1'b1;
+            haddr = A_CODE + 12'h1CC;
+            htrans = 2'b10;
+            hwrite = 1'b0;
+            hsize = 3'd2;
+            hclk_step();
+            drive_idle();
+            hwdata = rand32();
+            for (int waits = 0; waits < 400; waits++) begin
+                hclk_step();
+                if (s_hready)
+                    break;
+            end
+            if (!s_hready)
+                fail($sformatf("code read with core reset %0d ps after its address phase not answered", step * core_period_ps / 2));
+            if (!s_hresp && s_hrdata !== 32'hC888_DB5C)
+                fail($sformatf("code read with core reset %0d ps after its address phase ended OKAY with %h, expected ERROR or C888DB5C",
+                               step * core_period_ps / 2, s_hrdata));
+            if (s_hresp)
+                refused = refused + 1;
+            else
+                completed = completed + 1;
+            wait (pulse_done);
+            wait_link();
+        end
+        $display("core reset across a %0d-cycle code read: %0d ended with ERROR, %0d completed", transfer_cycles, refused, completed);
+        if (refused == 0 || completed == 0)
+            fail("core resets across the code read gave only one outcome");
+        reg_expect(A_CODE + 12'h1CC, 32'hFFFF_FFFF, 32'hC888_DB5C, "code word 115 after the read resets");
     endtask
 
     // Ready low from inside dwell 0's search until after dwell 2's summary: the FIFO fills, dwell 1's summary
