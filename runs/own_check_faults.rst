@@ -189,9 +189,9 @@ Weak points
 * The utilization measurement judges only the floorplan figure. The final
   figure is printed as PASS whatever its value.
 * In the reset simulation the ``hrdata`` item always passed, because its
-  count was never incremented (the run starts no read). The item is now a
-  note line, ``NOTE hrdata: not judged``, and the clean run prints
-  ``6 passed, 0 failed``.
+  count was never incremented (the run started no read). The ``scan_out``
+  and ``det_tdata`` items could not fail either. The section *Reset
+  simulation with data phases* below gives the check as it now stands.
 * ``make model-check-VIEW`` exits 0 even when its view fails, because both
   recipe lines are prefixed with ``-``. Only ``make model-check`` judges, so
   one view is run as ``make model-check HANDOFF_VIEWS=VIEW``.
@@ -218,3 +218,48 @@ Not tried
 * No Gray-bus fault that an extracted SPEF would show was planted. Moving a
   flop is only seen with placement-estimated wires, and a re-extraction
   after the move was not run.
+
+Reset simulation with data phases
+---------------------------------
+
+Two more of the reset simulation's items could not fail. ``scan_out`` is
+tied to 0 in the RTL that it simulates, and ``det_tdata`` was judged only
+while ``det_tvalid`` was high, which never happened in a run that held the
+period strobe and ``hready`` low. The run now goes on after the resets:
+it reads ``LINK`` until the register image is in, writes the 256 code
+words, reads ``LANE_LATENCY`` (a core-side read), then starts the period
+strobe and ``det_tready`` and ends after the first dwell's summary group.
+``hrdata`` is judged at the end of every read that ends OKAY and
+``det_tdata`` in every cycle with ``det_tvalid`` high, and either item
+fails if the run gave it no data phase. ``scan_out`` is no longer counted.
+It prints a note, since only the scan shift simulation on the netlist can
+drive it. The control outputs are judged over the whole run.
+
+The run takes about 20 s in Icarus (43,709 core cycles, 42 reads, 3 stream
+beats). ``det_tready`` stays low until the strobes start, so the
+``det_tvalid`` fault is still held at X, as in the earlier run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault (script)
+     - Command
+     - Result
+   * - none
+     - ``tools/reset_sim``
+     - ``6 passed, 0 failed``
+   * - reset assignment of ``det_tvalid`` removed (``reset_tvalid_dropped.sh``)
+     - ``tools/reset_sim F/rtl``
+     - ``FAIL det_tvalid: known from reset to the end of the run, unknown in 7187 samples``
+   * - reset assignment of ``lane_latency`` removed (``reset_latency_dropped.sh``)
+     - ``tools/reset_sim F/rtl``
+     - ``FAIL hrdata: known at the end of every read that ends OKAY, unknown in 1 samples``
+   * - the detection stream's dwell counts cleared only by a summary (``reset_dwell_counts_dropped.sh``)
+     - ``tools/reset_sim F/rtl``
+     - ``FAIL det_tdata: known whenever det_tvalid is high, unknown in 2 samples``
+
+Each fault failed only its own item. The three were also run as
+``[[fault]]`` entries (build ``bash tests/faults/NAME.sh rtl rtl``, command
+``tools/reset_sim``) in a trial configuration that includes the sign-off
+configuration: ``PASS faults 3 of 3 items passed, 37 s``. The sign-off
+configuration itself lists no ``[[fault]]`` entries.

@@ -88,7 +88,7 @@ database.
 | Tree skew and insertion | 80 ps, 350 ps at SS | `core_clk` 296.9 ps mean, 322.3 ps max, 42.5 ps skew; lane trees at most 110.8 ps and 23.8 ps; `hclk` 132.1 ps and 10.4 ps | `make measure` |
 | Gray-bus spread and delay | 150 ps, 700 ps | at most 56.7 ps and 173.2 ps | `make measure` |
 | SLVT share, utilization | 28%; 50% at the start | 8.0%; 49.7% at the floorplan, 50.2% final | `make measure` |
-| Reset simulation, scan shift | no unknown control output; every chain | 6 of 6 judged outputs (release 1.0's 7 of 7 counted an `hrdata` item that could not fail, since removed); 16 of 16 chains | `make measure` |
+| Reset simulation, scan shift | no unknown control output; every chain | 6 of 6 judged outputs: `hreadyout`, `hresp`, `det_tvalid` and `det_tlast` from reset through one dwell, `hrdata` at the end of every read, `det_tdata` in every stream beat; `scan_out` not judged, since the RTL ties it to 0; 16 of 16 chains | `make measure` |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 in control | 99.18% lines, 98.10% branches; 29 of 30, 17 of 20 | `signoff` coverage, mutants |
 | Timing models | within 2 ps of the flat block | 4 of 4 models; largest judged difference 1.0 ps | `make model-check` |
 | Abstract pin access | every signal pin routed in a trial top | 371 of 371, no violation | `make handoff` |
@@ -235,9 +235,10 @@ Closed:
   with the lock judged, `SIGNOFF PASS marten_corr-eco1`, the ECO's bench
   checks failing on release 1.0's RTL (`make eco-bench-r10`), and the own
   measurements, the hand-off and the model check on the ECO's database.
-- The four-state reset simulation's count: release 1.0's record has 7 of 7
-  because its bench counted an `hrdata` item that could not fail; that
-  item is now a note, and the six judged outputs are the same.
+- The four-state reset simulation loads the code memory, reads over AHB
+  and runs one dwell, so that each of its six judged outputs can fail; each
+  was seen to fail on a planted fault (run record *Own checks on planted
+  faults*).
 
 Open:
 - Release 1.0 rebuilt on this machine routes slightly differently from
