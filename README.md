@@ -236,9 +236,9 @@ Closed:
   checks failing on release 1.0's RTL (`make eco-bench-r10`), and the own
   measurements, the hand-off and the model check on the ECO's database.
 - The four-state reset simulation loads the code memory, reads over AHB
-  and runs one dwell, so that each of its six judged outputs can fail; each
-  was seen to fail on a planted fault (run record *Own checks on planted
-  faults*).
+  and runs one dwell, so that each of its six judged outputs can fail. Its
+  `hrdata`, `det_tdata` and `det_tvalid` items were seen to fail on planted
+  faults (run record *Own checks on planted faults*).
 
 Open:
 - Release 1.0 rebuilt on this machine routes slightly differently from
