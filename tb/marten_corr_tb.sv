@@ -2031,6 +2031,8 @@ module marten_corr_tb;
         int refused;
         int completed;
         int rx_min_ps;
+        string link_reads;
+        logic link_in_reset;
         rx_min_ps = 4 * 4 * core_period_ps;
         full_reset();
         wait_link();
@@ -2057,9 +2059,34 @@ module marten_corr_tb;
         check_link_after("write and read after all resets");
         wait_status(32'h60F, 32'h60F, 6000, "schedule and lanes back after all resets");
 
-        // Core alone
+        // Core alone, with LINK read in every hclk cycle as the core enters reset
         random_traffic();
-        core_reset_pulse(10000);
+        ahb_align();
+        hsel = 1'b1;
+        haddr = A_LINK;
+        htrans = 2'b10;
+        hwrite = 1'b0;
+        hsize = 3'd2;
+        fork
+            core_reset_pulse(10000);
+        join_none
+        hclk_step();
+        link_reads = "";
+        link_in_reset = 1'b0;
+        for (int cycle = 0; cycle < 16; cycle++) begin
+            if (cycle == 15)
+                drive_idle();
+            hclk_step();
+            if (!s_hready || s_hresp)
+                fail($sformatf("LINK read in hclk cycle %0d of the core reset: hready %b, hresp %b", cycle, s_hready, s_hresp));
+            link_reads = {link_reads, $sformatf(" %0h", s_hrdata)};
+            if (s_hrdata[1])
+                link_in_reset = 1'b1;
+            if (s_hrdata[1:0] == 2'b11)
+                fail($sformatf("LINK reads 3 (link up and core in reset) as the core enters reset:%s", link_reads));
+        end
+        if (!link_in_reset)
+            fail($sformatf("LINK never showed the core in reset across core_rst_n:%s", link_reads));
         check_link_after("write and read after core reset");
         wait_status(32'h60F, 32'h60F, 6000, "schedule back after core reset");
 
@@ -2128,6 +2155,53 @@ module marten_corr_tb;
         if (refused == 0 || completed == 0)
             fail("core resets across the write gave only one outcome");
         check_link_after("write and read after the transfer resets");
+
+        // Core reset in each half core cycle of a code read: ERROR, or OKAY with the word served
+        reg_write(A_CODE + 12'h1CC, 32'hC888_DB5C);
+        reg_expect(A_CODE + 12'h1CC, 32'hFFFF_FFFF, 32'hC888_DB5C, "code word 115 before the read resets");
+        transfer_cycles = ((last_waits + 2) * 2500) / core_period_ps + 3;
+        refused = 0;
+        completed = 0;
+        for (int step = 0; step <= 2 * transfer_cycles; step++) begin
+            ahb_align();
+            address_edge = now_ps() - 300 + 2500;
+            pulse_done = 1'b0;
+            fork
+                begin
+                    wait_ps(address_edge + longint'(step) * core_period_ps / 2 - now_ps());
+                    core_reset_pulse(10000);
+                    pulse_done = 1'b1;
+                end
+            join_none
+            hsel = 1'b1;
+            haddr = A_CODE + 12'h1CC;
+            htrans = 2'b10;
+            hwrite = 1'b0;
+            hsize = 3'd2;
+            hclk_step();
+            drive_idle();
+            hwdata = rand32();
+            for (int waits = 0; waits < 400; waits++) begin
+                hclk_step();
+                if (s_hready)
+                    break;
+            end
+            if (!s_hready)
+                fail($sformatf("code read with core reset %0d ps after its address phase not answered", step * core_period_ps / 2));
+            if (!s_hresp && s_hrdata !== 32'hC888_DB5C)
+                fail($sformatf("code read with core reset %0d ps after its address phase ended OKAY with %h, expected ERROR or C888DB5C",
+                               step * core_period_ps / 2, s_hrdata));
+            if (s_hresp)
+                refused = refused + 1;
+            else
+                completed = completed + 1;
+            wait (pulse_done);
+            wait_link();
+        end
+        $display("core reset across a %0d-cycle code read: %0d ended with ERROR, %0d completed", transfer_cycles, refused, completed);
+        if (refused == 0 || completed == 0)
+            fail("core resets across the code read gave only one outcome");
+        reg_expect(A_CODE + 12'h1CC, 32'hFFFF_FFFF, 32'hC888_DB5C, "code word 115 after the read resets");
     endtask
 
     // Ready low from inside dwell 0's search until after dwell 2's summary: the FIFO fills, dwell 1's summary
