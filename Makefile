@@ -19,7 +19,8 @@ cases:
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	  --top-module marten_corr $$($(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))") rtl/models/*.v \
-	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v
+	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v \
+	  tests/cases/reset_sim/ICGx1_ASAP7_75t_R.v tools/lint.vlt
 
 # Bench on the RTL under sign-off
 bench:

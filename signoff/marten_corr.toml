@@ -83,3 +83,61 @@ registers = ["ebuf_waddr", "ebuf_wen", "g_lane[*].u_rx.aligned", "g_lane[*].u_rx
              "u_front.u_derotate_*.q_by_cos", "u_front.u_nco.frequency_upper", "u_track.delta_f", "u_track.error_code",
              "u_track.loss_count", "u_track.outcome"]
 reason = "Yosys merges registers that always hold equal values and removes bits that never leave their reset value"
+
+# Own checks, each seen to fail on a planted fault (run record "Own checks on planted faults"). The
+# clock-tree, scan-shift and timing-model faults take 10 to 15 minutes a run and are recorded there instead.
+[vars]
+stage = "build/flow/lags40"
+
+[[fault]]
+name = "reset_tvalid_dropped"
+build = "bash tests/faults/reset_tvalid_dropped.sh rtl rtl"
+command = "tools/reset_sim"
+says = "FAIL det_tvalid"
+
+[[fault]]
+name = "reset_latency_dropped"
+build = "bash tests/faults/reset_latency_dropped.sh rtl rtl"
+command = "tools/reset_sim"
+says = "FAIL hrdata"
+
+[[fault]]
+name = "reset_dwell_counts_dropped"
+build = "bash tests/faults/reset_dwell_counts_dropped.sh rtl rtl"
+command = "tools/reset_sim"
+says = "FAIL det_tdata"
+
+[[fault]]
+name = "slvt_share_raised"
+build = "bash tests/faults/slvt_share_raised.sh $stage/6_final.odb $stage/6_final.odb"
+command = "make measure-slvt DB=$stage/6_final.odb"
+says = "FAIL SLVT share"
+needs = ["$stage/6_final.odb"]
+
+[[fault]]
+name = "floorplan_shrunk"
+build = "bash tests/faults/floorplan_shrunk.sh $stage/2_floorplan.odb $stage/2_floorplan.odb"
+command = "make measure-util DB=$stage/6_final.odb FLOORPLAN_DB=$stage/2_floorplan.odb"
+says = "FAIL floorplan utilization"
+needs = ["$stage/6_final.odb", "$stage/2_floorplan.odb"]
+
+[[fault]]
+name = "gray_first_stage_moved"
+build = "bash tests/faults/gray_sync_moved.sh $stage/6_final.odb $stage/6_final.odb"
+command = "make measure-gray DB=$stage/6_final.odb"
+says = "FAIL lane 0 write pointer"
+needs = ["$stage/6_final.odb"]
+
+[[fault]]
+name = "macro_off_edge"
+build = "bash tests/faults/macro_off_edge.sh $stage/3_place.odb $stage/3_place.odb"
+command = "make check-floorplan STAGE_DIR=$stage -o $stage/3_place.odb"
+says = "is not flush with the north or south edge"
+needs = ["$stage/3_place.odb", "$stage/scan_chains.txt"]
+
+[[fault]]
+name = "scan_list_swapped"
+build = "bash tests/faults/scan_list_swapped.sh $stage/scan_chains.txt $stage/scan_chains.txt"
+command = "make check-floorplan STAGE_DIR=$stage -o $stage/3_place.odb"
+says = "FAIL chain 0 breaks before"
+needs = ["$stage/3_place.odb", "$stage/scan_chains.txt"]
