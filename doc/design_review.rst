@@ -57,7 +57,7 @@ database. Bench runs are named by their ``+test`` argument.
      - With ``det_tready`` low for two dwells, dwell d+1's summary has no slot.
      - medium
      - One pending summary register outside the FIFO merges later summaries.
-     - ``backpressure`` (dense case, ready low for two dwells and part of a search: drops, a pending and a merged summary)
+     - ``backpressure`` (dense case, ready low for two dwells and part of a search: drops, a pending and a merged summary; then the pending summary's transfer starting one and two cycles before the next summary and in its cycle)
    * - R9
      - Port budgets counted from the clock port leave 408 ps for insertion, clock-to-output and the output buffer on the east outputs.
      - high

@@ -441,10 +441,13 @@ the merged summary takes the newer dwell's fields and adds up the dropped
 counts, and its dropped-dwell count grows by one. A dwell that delivered any
 detection always finds room for its own summary, so every delivered
 detection is followed by the summary that ranges it. The pending summary
-goes into the FIFO as soon as three words are free. A summary that arrives in
-the cycle in which the pending register would empty is merged first, and the
-merged summary leaves one cycle later. The sample path never
-stalls.
+goes into the FIFO as soon as three words are free, one word per cycle, and
+the register is empty again from the first of those cycles. A summary that
+arrives in the cycle in which the pending register would empty is merged
+first, and the merged summary leaves one cycle later. A summary that arrives
+in either of the other two cycles waits in the register on its own and
+follows. No detection enters the FIFO during the three cycles. The sample
+path never stalls.
 
 Search and track control
 ------------------------

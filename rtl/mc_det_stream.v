@@ -1,9 +1,10 @@
 // Detection stream: sixteen-word FIFO, pending summary and AXI4-Stream output.
 // A detection enters only with four words free and no summary pending, so a
 // dwell that delivered a detection always has room for its three summary
-// words. Every summary enters the pending register, which writes its three
-// words into the FIFO, one per cycle, once three words are free. A summary
-// that finds the register still waiting is merged into it.
+// words. Every summary enters the pending register, and a summary that finds
+// it still waiting is merged into it. Once three words are free, the transfer
+// takes the summary from the register and writes its words into the FIFO,
+// one per cycle, while the freed register can take the next summary.
 module mc_det_stream (
     input  wire        clk,
     input  wire        rst,
@@ -36,10 +37,8 @@ module mc_det_stream (
     reg [9:0]  dwell_delivered;
     reg [11:0] dwell_dropped;
 
-    // Pending summary and its transfer
+    // Pending summary
     reg        pending_valid;
-    reg        transferring;
-    reg [1:0]  transfer_word;
     reg [15:0] pending_dwell;
     reg        pending_mode;
     reg [21:0] pending_p;
@@ -51,10 +50,20 @@ module mc_det_stream (
     reg [11:0] pending_dropped;
     reg [7:0]  pending_dropped_dwells;
 
+    // Summary in transfer, words 1 and 2
+    reg        transferring;
+    reg [1:0]  transfer_word;
+    reg [15:0] transfer_dwell;
+    reg [5:0]  transfer_peak_lag;
+    reg [3:0]  transfer_peak_bin;
+    reg [31:0] transfer_f;
+    reg [11:0] transfer_dropped;
+    reg [31:0] transfer_peak_power;
+
     // Decisions
     wire room_detection = (fifo_count <= 5'd12);
     wire room_summary = (fifo_count <= 5'd13);
-    wire det_accept = det_valid & ~pending_valid & room_detection;
+    wire det_accept = det_valid & ~pending_valid & ~transferring & room_detection;
     wire transfer_start = pending_valid & ~transferring & room_summary & ~summary_valid;
     wire transfer_last = transferring & (transfer_word == 2'd2);
     wire summary_load = summary_valid & ~pending_valid;
@@ -77,9 +86,9 @@ module mc_det_stream (
         end else if (!transferring) begin
             push_word = {4'h2, pending_dwell, pending_mode, pending_p[21:19], pending_p, pending_dropped_dwells, pending_delivered};
         end else if (transfer_word == 2'd1) begin
-            push_word = {4'h3, pending_dwell, pending_peak_lag, pending_peak_bin, 2'b00, pending_f};
+            push_word = {4'h3, transfer_dwell, transfer_peak_lag, transfer_peak_bin, 2'b00, transfer_f};
         end else begin
-            push_word = {4'h4, pending_dwell, pending_dropped, pending_peak_power};
+            push_word = {4'h4, transfer_dwell, transfer_dropped, transfer_peak_power};
         end
     end
 
@@ -123,8 +132,8 @@ module mc_det_stream (
         end
     end
 
-    // Pending register. Summaries come at least one dwell pass apart, so
-    // none arrives during the three-cycle transfer.
+    // Pending register and transfer. A summary in the cycle the transfer
+    // would start holds the start off and is merged first.
     always @(posedge clk) begin
         if (rst) begin
             pending_valid <= 1'b0;
@@ -133,7 +142,7 @@ module mc_det_stream (
         end else begin
             if (summary_load) begin
                 pending_valid <= 1'b1;
-            end else if (transfer_last) begin
+            end else if (transfer_start) begin
                 pending_valid <= 1'b0;
             end
             if (transfer_start) begin
@@ -166,6 +175,19 @@ module mc_det_stream (
         if (summary_merge) begin
             pending_dropped <= merged_dropped;
             pending_dropped_dwells <= merged_dwells;
+        end
+    end
+
+    // Words 1 and 2 are copied at the transfer start, because the transfer
+    // starts whenever room appears and the next summary can arrive during it.
+    always @(posedge clk) begin
+        if (transfer_start) begin
+            transfer_dwell <= pending_dwell;
+            transfer_peak_lag <= pending_peak_lag;
+            transfer_peak_bin <= pending_peak_bin;
+            transfer_f <= pending_f;
+            transfer_dropped <= pending_dropped;
+            transfer_peak_power <= pending_peak_power;
         end
     end
 

@@ -147,6 +147,8 @@ module marten_corr_tb;
     int     ready_mode;
     longint ready_low_from;
     longint ready_low_to;
+    longint ready_pulse_at [2];
+    int     ready_pulses;
     int     out_mode;
     int     out_index;
     longint core_reset_seen;
@@ -442,10 +444,20 @@ module marten_corr_tb;
         period_strobe = strobe_due(core_cycle + 1);
         case (ready_mode)
             READY_RANDOM: det_tready = (rand_range(0, 99) < 70);
-            READY_WINDOW: det_tready = !((core_cycle + 1) >= ready_low_from && (core_cycle + 1) < ready_low_to);
+            READY_WINDOW: det_tready = ready_window_high(core_cycle + 1);
             default: det_tready = 1'b1;
         endcase
     end
+
+    // Ready window, high for three cycles from each pulse start inside it
+    function automatic logic ready_window_high(input longint cycle);
+        if (cycle < ready_low_from || cycle >= ready_low_to)
+            return 1'b1;
+        for (int pulse = 0; pulse < ready_pulses; pulse++)
+            if (cycle >= ready_pulse_at[pulse] && cycle < ready_pulse_at[pulse] + 3)
+                return 1'b1;
+        return 1'b0;
+    endfunction
 
     task automatic start_strobes(input longint e0);
         lane_e0 = e0;
@@ -486,7 +498,7 @@ module marten_corr_tb;
                 fail($sformatf("det_tdata or det_tlast changed while stalled: %h -> %h", last_data, det_tdata));
         end
         if (det_tvalid && det_tready && core_rst_n) begin
-            if (ready_mode == READY_WINDOW && edge_cycle >= ready_low_to && int'(det_tdata[59:44]) == expect_first_dwell)
+            if (ready_mode == READY_WINDOW && edge_cycle >= ready_low_from && int'(det_tdata[59:44]) == expect_first_dwell)
                 pressure_tail = pressure_tail + 1;
             take_word(det_tdata, det_tlast, edge_cycle);
         end
@@ -747,14 +759,22 @@ module marten_corr_tb;
         logic [63:0] model1;
         logic [63:0] model2;
         group = dwell - expect_first_dwell;
-        if (group < 0 || group >= expect_dwells)
+        if (group < 0)
             return;
         missing = dwell - (last_group_dwell >= expect_first_dwell ? last_group_dwell : expect_first_dwell - 1) - 1;
+        summary0 = group_word[group_len - 3];
+        if (int'(summary0[17:10]) != (missing > 255 ? 255 : missing))
+            fail($sformatf("dwell %0d summary counts %0d dropped dwells, %0d dwells are missing", dwell, summary0[17:10], missing));
+
+        // After the case's dwells only the count of missing dwells is known
+        if (group >= expect_dwells) begin
+            $display("dwell %0d after the case: %0d dwells merged", dwell, missing);
+            return;
+        end
         dropped = 0;
         for (int skipped = dwell - missing; skipped < dwell; skipped++)
             dropped = dropped + expect_group_count[skipped - expect_first_dwell]
                       + int'(expect_mem[expect_group_end(skipped - expect_first_dwell) - 1][43:32]);
-        summary0 = group_word[group_len - 3];
         summary1 = group_word[group_len - 2];
         summary2 = group_word[group_len - 1];
         model0 = expect_mem[expect_group_end(group) - 3][63:0];
@@ -781,8 +801,6 @@ module marten_corr_tb;
 
         if (summary0[63:18] !== model0[63:18])
             fail($sformatf("dwell %0d summary 0 %h, model %h", dwell, summary0, model0));
-        if (int'(summary0[17:10]) != (missing > 255 ? 255 : missing))
-            fail($sformatf("dwell %0d summary counts %0d dropped dwells, %0d dwells are missing", dwell, summary0[17:10], missing));
         if (summary1 !== model1)
             fail($sformatf("dwell %0d summary 1 %h, model %h", dwell, summary1, model1));
         if (summary2[63:44] !== model2[63:44] || summary2[31:0] !== model2[31:0])
@@ -2130,17 +2148,45 @@ module marten_corr_tb;
         check_link_after("write and read after the transfer resets");
     endtask
 
-    // Ready low from inside dwell 0's search until after dwell 2's summary: the FIFO fills, dwell 1's summary
-    // waits and dwell 2's merges into it
+    // Ready low from inside dwell 0's search: the FIFO fills, dwell 1's summary waits and dwell 2's merges
+    // into it. Ready then opens for three cycles at a time, so that the waiting summary's transfer starts
+    // one cycle before dwell 3's summary arrives and two cycles before dwell 4's. The window ends so that
+    // the transfer would start in the cycle of dwell 5's summary.
     task automatic test_backpressure();
+        longint summary_close;
+        longint arrival [6];
         load_case("dense");
+
+        // Last summary word of dwell 0 with ready high, from the case start
         full_reset();
         wait_link();
         configure_case();
         start_case(OUT_PRESSURE);
+        wait_summary(0, "back-pressure timing");
+        summary_close = seen_cycle[0] - case_e0;
+
+        full_reset();
+        wait_link();
+        configure_case();
+        start_case(OUT_PRESSURE);
+
+        // With ready high, a summary arriving in cycle a has its last word taken in a + 5. Three words
+        // leave the full FIFO from the pulse start p, so the waiting summary's transfer starts in p + 3.
+        for (int dwell = 0; dwell < 6; dwell++)
+            arrival[dwell] = case_e0 + summary_close + longint'(dwell) * DWELL - 5;
+        ready_pulse_at[0] = arrival[3] - 4;
+        ready_pulse_at[1] = arrival[4] - 5;
+        ready_pulses = 2;
         ready_low_from = case_e0 + case_release + DWELL + 2048;
-        ready_low_to = ready_low_from + 2 * DWELL + 4096;
+        ready_low_to = arrival[5] - 3;
         ready_mode = READY_WINDOW;
+
+        // Dwell 2's results, while its summary waits in the stream
+        wait_until_cycle(arrival[2] + 300);
+        reg_expect(A_CODE_PHASE, 32'h3F_FFFF, params[17], "CODE_PHASE after back-pressure");
+        reg_expect(A_NCO_WORD, 32'hFFFF_FFFF, params[18], "NCO_WORD after back-pressure");
+
+        wait_until_cycle(ready_low_to + 400);
         finish_case();
         $display("back-pressure: %0d detections dropped, %0d dwells merged, %0d words of dwell %0d after the window",
                  pressure_dropped, pressure_merged, pressure_tail, expect_first_dwell);
@@ -2150,9 +2196,11 @@ module marten_corr_tb;
         // Sixteen FIFO words and the output register held dwell 0's last detections and its summary
         if (pressure_tail != 17)
             fail($sformatf("%0d words of dwell %0d left after the ready window, expected 17", pressure_tail, expect_first_dwell));
+
+        // Every group counted the dwells missing before it, so none was lost if dwell 5 came last
+        if (last_group_dwell != 5)
+            fail($sformatf("dwell %0d was the last group after the window, expected dwell 5", last_group_dwell));
         ready_mode = READY_HIGH;
-        reg_expect(A_CODE_PHASE, 32'h3F_FFFF, params[17], "CODE_PHASE after back-pressure");
-        reg_expect(A_NCO_WORD, 32'hFFFF_FFFF, params[18], "NCO_WORD after back-pressure");
     endtask
 
     // Watchdog
@@ -2227,6 +2275,7 @@ module marten_corr_tb;
         ready_mode = READY_HIGH;
         ready_low_from = 0;
         ready_low_to = 0;
+        ready_pulses = 0;
         out_mode = OUT_FORMAT;
         out_index = 0;
         core_reset_seen = 0;
