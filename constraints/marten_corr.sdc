@@ -130,7 +130,7 @@ if {$mode eq "flow"} {
 
 # Clock-domain crossings
 foreach lane_clock $lane_clocks {
-    # Write pointer, alignment and status toggles enter core synchronizers
+    # Write pointer, alignment, reset state and status toggles enter core synchronizers
     set_max_delay 700 -ignore_clock_latency -from [get_clocks $lane_clock] -to [get_clocks core_clk]
     # Asynchronous crossing, so no hold relation
     set_false_path -hold -from [get_clocks $lane_clock] -to [get_clocks core_clk]

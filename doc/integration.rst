@@ -302,7 +302,7 @@ configuration.
      - Sources
      - Crossings
    * - synchronizer
-     - Gray write and read pointers of the four lanes, lane overrun and slip toggles, aligned flag and write enable, register-link request and acknowledge, core reset state
+     - Gray write and read pointers of the four lanes, lane overrun and slip toggles, lane reset state, aligned flag and write enable, register-link request and acknowledge, core reset state
      - 63
    * - reset (``func``)
      - ``core_rst_n``, ``rx0_rst_n`` to ``rx3_rst_n``

@@ -145,7 +145,17 @@ The lane also receives the core's read pointer in Gray code through a
 two-flop synchronizer. While that pointer is moving (it changes once per lane
 cycle when the core reads), a write made with an occupancy
 (write pointer minus read pointer, modulo 64) above 24 is reported to the
-core as an overrun event.
+core as an overrun event. The pointer counts as moving when the value that the
+write is judged against and the value before it were each reached by a step
+of one or two words. A jump of the pointer, as at a core reset or a restart,
+is therefore never judged. The core takes overrun events only while its read
+schedule runs.
+
+Slips and overruns reach the core as toggles. The lane sends its reset state
+to the core as well, one lane cycle ahead of the toggles' return to 0. The
+core ignores the toggles during either side's reset and for three cycles after
+a core reset, so no reset is counted as a slip or an overrun, and no event
+still on its way at a core reset is counted after it.
 
 Release and unpack
 ------------------

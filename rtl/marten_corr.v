@@ -83,6 +83,7 @@ module marten_corr #(
     wire [23:0]  lane_wptr_gray;
     wire [23:0]  lane_rptr_gray;
     wire [3:0]   lane_aligned;
+    wire [3:0]   lane_resetting;
     wire [3:0]   lane_slip_toggle;
     wire [3:0]   lane_overrun_toggle;
 
@@ -99,6 +100,7 @@ module marten_corr #(
                 .ram_wdata      (ebuf_wdata[46*lane +: 46]),
                 .wptr_gray      (lane_wptr_gray[6*lane +: 6]),
                 .aligned        (lane_aligned[lane]),
+                .resetting      (lane_resetting[lane]),
                 .slip_toggle    (lane_slip_toggle[lane]),
                 .overrun_toggle (lane_overrun_toggle[lane])
             );
@@ -194,6 +196,7 @@ module marten_corr #(
         .period_strobe         (period_strobe),
         .lane_wptr_gray        (lane_wptr_gray),
         .lane_aligned          (lane_aligned),
+        .lane_resetting        (lane_resetting),
         .lane_slip_toggle      (lane_slip_toggle),
         .lane_overrun_toggle   (lane_overrun_toggle),
         .lane_rptr_gray        (lane_rptr_gray),

@@ -14,6 +14,7 @@ module mc_front #(
     // Lanes and elastic buffers
     input  wire [23:0]  lane_wptr_gray,
     input  wire [3:0]   lane_aligned,
+    input  wire [3:0]   lane_resetting,
     input  wire [3:0]   lane_slip_toggle,
     input  wire [3:0]   lane_overrun_toggle,
     output wire [23:0]  lane_rptr_gray,
@@ -152,26 +153,28 @@ module mc_front #(
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
             mc_lane_read u_read (
-                .clk            (clk),
-                .rst            (rst),
-                .wptr_gray      (lane_wptr_gray[6*lane +: 6]),
-                .aligned        (lane_aligned[lane]),
-                .slip_toggle    (lane_slip_toggle[lane]),
-                .overrun_toggle (lane_overrun_toggle[lane]),
-                .rptr_gray      (lane_rptr_gray[6*lane +: 6]),
-                .read_now       (ebuf_ren),
-                .read_pointer   (ebuf_rptr),
-                .read_load      (read_load),
-                .read_data      (ebuf_rdata[46*lane +: 46]),
-                .unpack_go      (unpack_go),
-                .unpack_select  (unpack_select),
-                .sample         (lane_sample[10*lane +: 10]),
-                .marker         (lane_marker[lane]),
-                .usable         (lane_usable[lane]),
-                .late_event     (late_event[lane]),
-                .error_event    (error_event[lane]),
-                .slip_event     (slip_event[lane]),
-                .overrun_event  (overrun_event[lane])
+                .clk              (clk),
+                .rst              (rst),
+                .wptr_gray        (lane_wptr_gray[6*lane +: 6]),
+                .aligned          (lane_aligned[lane]),
+                .resetting        (lane_resetting[lane]),
+                .slip_toggle      (lane_slip_toggle[lane]),
+                .overrun_toggle   (lane_overrun_toggle[lane]),
+                .rptr_gray        (lane_rptr_gray[6*lane +: 6]),
+                .read_now         (ebuf_ren),
+                .read_pointer     (ebuf_rptr),
+                .read_load        (read_load),
+                .read_data        (ebuf_rdata[46*lane +: 46]),
+                .schedule_running (running),
+                .unpack_go        (unpack_go),
+                .unpack_select    (unpack_select),
+                .sample           (lane_sample[10*lane +: 10]),
+                .marker           (lane_marker[lane]),
+                .usable           (lane_usable[lane]),
+                .late_event       (late_event[lane]),
+                .error_event      (error_event[lane]),
+                .slip_event       (slip_event[lane]),
+                .overrun_event    (overrun_event[lane])
             );
         end
     endgenerate

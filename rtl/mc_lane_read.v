@@ -10,6 +10,7 @@ module mc_lane_read (
     // From the lane clock domain
     input  wire [5:0]  wptr_gray,
     input  wire        aligned,
+    input  wire        resetting,
     input  wire        slip_toggle,
     input  wire        overrun_toggle,
     output reg  [5:0]  rptr_gray,
@@ -19,6 +20,7 @@ module mc_lane_read (
     input  wire [5:0]  read_pointer,
     input  wire        read_load,
     input  wire [45:0] read_data,
+    input  wire        schedule_running,
 
     // Unpack
     input  wire        unpack_go,
@@ -37,6 +39,7 @@ module mc_lane_read (
     // Synchronizers
     wire [5:0] wptr_synced;
     wire       aligned_synced;
+    wire       resetting_synced;
     wire       slip_synced;
     wire       overrun_synced;
 
@@ -51,9 +54,10 @@ module mc_lane_read (
         end
     endgenerate
 
-    mc_sync_cell u_aligned_sync (.clk(clk), .d(aligned),        .q(aligned_synced));
-    mc_sync_cell u_slip_sync    (.clk(clk), .d(slip_toggle),    .q(slip_synced));
-    mc_sync_cell u_overrun_sync (.clk(clk), .d(overrun_toggle), .q(overrun_synced));
+    mc_sync_cell u_aligned_sync   (.clk(clk), .d(aligned),        .q(aligned_synced));
+    mc_sync_cell u_resetting_sync (.clk(clk), .d(resetting),      .q(resetting_synced));
+    mc_sync_cell u_slip_sync      (.clk(clk), .d(slip_toggle),    .q(slip_synced));
+    mc_sync_cell u_overrun_sync   (.clk(clk), .d(overrun_toggle), .q(overrun_synced));
 
     // Read pointer towards the lane, one bit change per read. Each lane keeps
     // its own copy, so that every Gray bus starts beside its own lane.
@@ -82,21 +86,32 @@ module mc_lane_read (
         end
     end
 
-    // Toggle events
-    reg slip_previous;
-    reg overrun_previous;
+    // Toggle events, ignored during either side's reset and for three cycles
+    // after a core reset, so that no reset and no toggle still in the
+    // synchronizer at the end of a core reset reads as an event. Overruns
+    // count only while the schedule runs: after a core reset it starts long
+    // after the lane has seen the read pointer return to 0.
+    reg [2:0] reset_delayed;
+    reg       slip_previous;
+    reg       overrun_previous;
+
+    wire quiet = rst || (|reset_delayed) || resetting_synced;
 
     always @(posedge clk) begin
-        if (rst) begin
-            slip_previous    <= 1'b0;
-            overrun_previous <= 1'b0;
-            slip_event       <= 1'b0;
-            overrun_event    <= 1'b0;
+        reset_delayed    <= {reset_delayed[1:0], rst};
+        slip_previous    <= slip_synced;
+        overrun_previous <= overrun_synced;
+    end
+
+    always @(posedge clk) begin
+        // An unknown reset state, as in four-state simulation before a lane's
+        // first reset, takes the quiet branch
+        if (!quiet) begin
+            slip_event    <= slip_synced ^ slip_previous;
+            overrun_event <= schedule_running && (overrun_synced ^ overrun_previous);
         end else begin
-            slip_previous    <= slip_synced;
-            overrun_previous <= overrun_synced;
-            slip_event       <= slip_synced ^ slip_previous;
-            overrun_event    <= overrun_synced ^ overrun_previous;
+            slip_event    <= 1'b0;
+            overrun_event <= 1'b0;
         end
     end
 

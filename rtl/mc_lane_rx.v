@@ -3,6 +3,8 @@
 // the write decision, so the elastic buffer writes at the next lane edge and
 // the Gray write pointer moves with that write. The first marker after reset
 // or after a slip goes to address 0; a marker anywhere else is a slip.
+// The reset state goes to the core one lane cycle ahead of the event toggles'
+// return to 0, so the core never takes a lane reset for an event.
 module mc_lane_rx (
     input  wire        rx_clk,
     input  wire        rx_rst,
@@ -13,6 +15,7 @@ module mc_lane_rx (
     output reg  [45:0] ram_wdata,
     output reg  [5:0]  wptr_gray,
     output reg         aligned,
+    output reg         resetting,
     output reg         slip_toggle,
     output reg         overrun_toggle
 );
@@ -28,6 +31,11 @@ module mc_lane_rx (
 
     wire slip = aligned && marker_in && !next_address_zero;
 
+    // Reset state towards the core
+    always @(posedge rx_clk) begin
+        resetting <= rx_rst;
+    end
+
     always @(posedge rx_clk) begin
         if (rx_rst) begin
             ram_wdata         <= 46'd0;
@@ -37,7 +45,9 @@ module mc_lane_rx (
             next_address      <= 6'd0;
             next_address_zero <= 1'b1;
             aligned           <= 1'b0;
-            slip_toggle       <= 1'b0;
+            if (resetting) begin
+                slip_toggle <= 1'b0;
+            end
         end else begin
             ram_wdata[41:0] <= rx_data;
             ram_wdata[42]   <= ^rx_data[9:0];
@@ -96,20 +106,20 @@ module mc_lane_rx (
     reg [5:0] rptr_binary;
     reg [5:0] rptr_binary_previous;
     reg       stepped_previous;
-    reg       reader_moving;
 
-    // The reader counts as moving only after two steps of one or two words,
-    // so the jump of the read pointer back to 0 at a core reset is not taken
-    // for reading.
-    wire [5:0] rptr_step = rptr_binary - rptr_binary_previous;
-    wire       stepped   = (rptr_step == 6'd1) || (rptr_step == 6'd2);
+    // A write is judged only against a pointer that was reached, like the one
+    // before it, by a step of one or two words. A jump (core reset, restart)
+    // is never judged. A jump that looks like such a step puts the pointer at
+    // most two words ahead of the reader, which only lowers the occupancy.
+    wire [5:0] rptr_step     = rptr_binary - rptr_binary_previous;
+    wire       stepped       = (rptr_step == 6'd1) || (rptr_step == 6'd2);
+    wire       reader_moving = stepped && stepped_previous;
 
     always @(posedge rx_clk) begin
         if (rx_rst) begin
             rptr_binary          <= 6'd0;
             rptr_binary_previous <= 6'd0;
             stepped_previous     <= 1'b0;
-            reader_moving        <= 1'b0;
         end else begin
             rptr_binary[5]       <= rptr_synced[5];
             rptr_binary[4]       <= ^rptr_synced[5:4];
@@ -119,7 +129,6 @@ module mc_lane_rx (
             rptr_binary[0]       <= ^rptr_synced[5:0];
             rptr_binary_previous <= rptr_binary;
             stepped_previous     <= stepped;
-            reader_moving        <= stepped && stepped_previous;
         end
     end
 
@@ -128,7 +137,9 @@ module mc_lane_rx (
 
     always @(posedge rx_clk) begin
         if (rx_rst) begin
-            overrun_toggle <= 1'b0;
+            if (resetting) begin
+                overrun_toggle <= 1'b0;
+            end
         end else if (ram_wen && reader_moving && (occupancy > OVERRUN_LEVEL)) begin
             overrun_toggle <= ~overrun_toggle;
         end

@@ -55,9 +55,9 @@ reason = "AHB-Lite slave: bursts are served beat by beat, and only htrans[1] tel
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_rx.wptr_gray", "u_front.g_lane[*].u_read.rptr_gray", "g_lane[*].u_rx.overrun_toggle",
-        "g_lane[*].u_rx.slip_toggle", "g_lane[*].u_rx.aligned", "g_lane[*].u_rx.ram_wen",
+        "g_lane[*].u_rx.slip_toggle", "g_lane[*].u_rx.resetting", "g_lane[*].u_rx.aligned", "g_lane[*].u_rx.ram_wen",
         "u_ahb.link_req", "u_regs.link_ack", "u_regs.core_in_reset"]
-reason = "Gray-coded elastic-buffer pointers (one bit changes per write or read), level and toggle flags, the register link's four-phase request and acknowledge, and the core's reset state; each into a two-stage synchroniser. Synthesis merges a lane's aligned flag with its write enable where both are equal registers."
+reason = "Gray-coded elastic-buffer pointers (one bit changes per write or read), level and toggle flags, each lane's reset state, the register link's four-phase request and acknowledge, and the core's reset state; each into a two-stage synchroniser. Synthesis merges a lane's aligned flag with its write enable where both are equal registers."
 
 [[crossing]]
 scheme = "reset"

@@ -195,7 +195,6 @@ module marten_corr_tb;
     int     pressure_dropped;
     int     pressure_merged;
     int     pressure_tail;
-    logic   overrun_checked;
 
     // Case data
     string  case_name;
@@ -453,10 +452,10 @@ module marten_corr_tb;
         strobe_on = 1'b1;
     endtask
 
-    // Misplaced strobe half a period off the train; the train then follows it
-    task automatic misplaced_strobe();
+    // Misplaced strobe, offset from the train; the train then follows it
+    task automatic misplaced_strobe(input longint offset);
         longint at;
-        at = strobe_e0 + PERIOD / 2;
+        at = strobe_e0 + offset;
         while (at < core_cycle + 40)
             at = at + PERIOD;
         strobe_e0 = at;
@@ -1225,7 +1224,7 @@ module marten_corr_tb;
         check_targets_reached();
         reg_expect(A_CODE_PHASE, 32'h3F_FFFF, params[17], {"CODE_PHASE after case ", case_name});
         reg_expect(A_NCO_WORD, 32'hFFFF_FFFF, params[18], {"NCO_WORD after case ", case_name});
-        reg_expect(A_STATUS, overrun_checked ? 32'h7FF : 32'h70F, {21'b0, 1'b1, 1'b1, params[19][0], 4'h0, 4'hF}, {"STATUS after case ", case_name});
+        reg_expect(A_STATUS, 32'h7FF, {21'b0, 1'b1, 1'b1, params[19][0], 4'h0, 4'hF}, {"STATUS after case ", case_name});
         reg_expect(A_LANE_LATENCY, 32'hFF, case_release + 13, "LANE_LATENCY");
         if (case_release >= 18)
             reg_expect(A_LATE_WORDS, 32'hFFFF, 0, "LATE_WORDS with every lane in the window");
@@ -1506,8 +1505,6 @@ module marten_corr_tb;
         core_reset_pulse(rand_range(12000, 40000));
         $display("core reset at cycle %0d of the code sequence", reset_at - strobe_e0);
 
-        // The read pointer's return to 0 at the core reset moves it under running lanes
-        overrun_checked = 1'b0;
         wait_link();
         check_config("configuration after core reset");
         ready_mode = READY_HIGH;
@@ -1590,6 +1587,8 @@ module marten_corr_tb;
         logic [31:0] data;
         logic [31:0] late_before;
         logic [31:0] late_after;
+        logic [31:0] slips_before;
+        logic [31:0] slips_after;
         longint now;
         longint marker_pin;
         longint marker_launch;
@@ -1655,13 +1654,39 @@ module marten_corr_tb;
         reg_expect(A_LATE_WORDS, 32'hFFFF, late_before, "LATE_WORDS steady with lanes in the window");
 
         // Misplaced strobe restarts the schedule and acquisition
-        misplaced_strobe();
+        misplaced_strobe(PERIOD / 2);
         reg_expect(A_STROBE_ERRORS, 32'hFFFF, 1, "STROBE_ERRORS after a misplaced strobe");
         reg_expect(A_STATUS, 32'h500, 32'h400, "schedule running in acquisition after a misplaced strobe");
         wait_status(32'hF, 32'hF, 3500, "lanes usable after the restart");
         wait_core(PERIOD * 2);
         reg_expect(A_STROBE_ERRORS, 32'hFFFF, 1, "STROBE_ERRORS with the train in place again");
         reg_expect(A_SLIPS, 32'hFFFF, 1, "SLIPS unchanged by the restart");
+
+        // After lane 1's slip, a minimum core reset clears SLIPS
+        core_reset_pulse(10000);
+        wait_link();
+        reg_read(A_SLIPS, slips_before);
+        if (slips_before[15:0] != 0)
+            note_failure($sformatf("SLIPS reads %0d after a core reset, expected 0", slips_before[15:0]));
+
+        // A slip on lane 2, then a minimum reset of lane 2, which is no slip
+        wait_status(32'h40F, 32'h40F, 6000, "schedule and lanes back after the core reset");
+        now = now_ps();
+        word_index = lane_word_at(2, now + 20000);
+        slip_word = floor_div(word_index, 256) * 256 + 100;
+        if (slip_word <= word_index)
+            slip_word = slip_word + 256;
+        slip_lane = 2;
+        wait_status(32'h4, 32'h0, 3000, "lane 2 unusable after a slip");
+        slip_lane = -1;
+        reg_read(A_SLIPS, slips_after);
+        if (slips_after[15:0] != slips_before[15:0] + 16'd1)
+            note_failure($sformatf("SLIPS reads %0d after one slip, %0d before", slips_after[15:0], slips_before[15:0]));
+        lane_reset_pulse(2, 4 * 4 * core_period_ps);
+        wait_status(32'hF, 32'hF, 3500, "lane 2 usable after its reset");
+        reg_read(A_SLIPS, data);
+        if (data[15:0] != slips_after[15:0])
+            note_failure($sformatf("SLIPS reads %0d after a reset of lane 2, %0d before", data[15:0], slips_after[15:0]));
     endtask
 
     // Pipelined transfers, some to another slave that inserts wait states
@@ -1799,7 +1824,7 @@ module marten_corr_tb;
 
     // Restart through a misplaced strobe shows the core's copy of the initial code phase and NCO word
     task automatic check_core_init(input string what);
-        misplaced_strobe();
+        misplaced_strobe(PERIOD / 2);
         wait_core(30);
         reg_expect(A_CODE_PHASE, 32'h3F_FFFF, reg_shadow[8] << 8, {"CODE_PHASE from the core's CODE_PHASE_INIT ", what});
         reg_expect(A_NCO_WORD, 32'hFFFF_FFFF, reg_shadow[9], {"NCO_WORD from the core's NCO_INIT ", what});
@@ -2020,6 +2045,24 @@ module marten_corr_tb;
         wait_ps(rand_range(0, 40000));
     endtask
 
+    // Minimum core reset as the schedule reads the given word, RELEASE_DELAY 18, strobes held off until the
+    // link is up again; then no lane may show an overrun
+    task automatic core_reset_at_read(input int word, input string what);
+        logic [31:0] data;
+        longint at;
+        at = strobe_e0 + 18 + 1 + 4 * word - 2 + rand_range(0, 3);
+        at = at + floor_div(core_cycle + 64 - at + 255, 256) * 256;
+        wait_until_cycle(at);
+        wait_ps(rand_range(0, core_period_ps - 1));
+        strobe_on = 1'b0;
+        core_reset_pulse(10000);
+        wait_link();
+        reg_read(A_STATUS, data);
+        if ((data & 32'h4F0) != 0)
+            note_failure($sformatf("%s: STATUS %h after a core reset at read pointer %0d, expected no overrun and no schedule",
+                                   what, data, word));
+    endtask
+
     task automatic test_resets_min();
         logic [31:0] data;
         logic [31:0] value;
@@ -2128,6 +2171,51 @@ module marten_corr_tb;
         if (refused == 0 || completed == 0)
             fail("core resets across the write gave only one outcome");
         check_link_after("write and read after the transfer resets");
+
+        // Core resets with the lanes in the window: the read pointer's return to 0 is no overrun
+        reg_expect(A_RELEASE_DELAY, 32'h3F, 18, "RELEASE_DELAY at its reset value");
+        for (int point = 0; point < 4; point++) begin
+            wait_status(32'h60F, 32'h60F, 6000, "schedule and lanes before a core reset");
+            core_reset_at_read((point == 0) ? 40 : ((point == 3) ? 4 : rand_range(8, 63)), "lanes in the window");
+            strobe_on = 1'b1;
+        end
+
+        // Real overruns with the schedule 26 words behind the lanes, ended by a strobe back in place. The two
+        // runs of overruns differ by one lane cycle, so with the reset before them every lane has one reset
+        // after an odd count.
+        for (int run = 0; run < 2; run++) begin
+            wait_status(32'h60F, 32'h60F, 6000, "schedule and lanes before overruns");
+            misplaced_strobe(104 + 4 * run);
+            wait_status(32'hF0, 32'hF0, 1000, "overrun seen on every lane with the schedule behind");
+            misplaced_strobe(PERIOD - 104 - 4 * run);
+            wait_status(32'h60F, 32'h60F, 6000, "schedule and lanes back in the window");
+            core_reset_at_read(4, "after overruns");
+            strobe_on = 1'b1;
+
+            // Then each lane's minimum reset, which is no overrun either
+            wait_status(32'h60F, 32'h60F, 6000, "schedule and lanes back after the core reset");
+            fork
+                lane_reset_pulse(0, rx_min_ps);
+                lane_reset_pulse(1, rx_min_ps);
+                lane_reset_pulse(2, rx_min_ps);
+                lane_reset_pulse(3, rx_min_ps);
+            join
+            wait_status(32'hF, 32'hF, 4000, "lanes back after their resets");
+            reg_read(A_STATUS, data);
+            if (data[7:4] != 0)
+                note_failure($sformatf("STATUS %h after lane resets, expected no overrun", data));
+        end
+
+        // Core resets while the lanes report overruns
+        for (int run = 0; run < 4; run++) begin
+            wait_status(32'h60F, 32'h60F, 6000, "schedule and lanes before overruns");
+            misplaced_strobe(104);
+            wait_status(32'hF0, 32'hF0, 1000, "overrun seen on every lane with the schedule behind");
+            core_reset_at_read(rand_range(0, 63), "amid overruns");
+            strobe_e0 = strobe_e0 - 104;
+            strobe_on = 1'b1;
+        end
+        wait_status(32'h6FF, 32'h60F, 6000, "schedule and lanes back, no overrun");
     endtask
 
     // Ready low from inside dwell 0's search until after dwell 2's summary: the FIFO fills, dwell 1's summary
@@ -2241,7 +2329,6 @@ module marten_corr_tb;
         last_group_dwell = -1;
         case_e0 = 0;
         case_release = 18;
-        overrun_checked = 1'b1;
         worst_report = 0;
         verified_dwells = 0;
         first_verified = 0;
