@@ -388,9 +388,13 @@ strobe to lag zero must not change across resets or lane phases. Let E0 be
 the ``core_clk`` edge that samples an accepted ``period_strobe``. The
 elastic buffers read the marked word RD + 1 cycles after E0, where RD is the
 ``RELEASE_DELAY`` register (0x014, reset value 18), and the marked word
-reaches lag zero at E0 + RD + 13. ``LANE_LATENCY`` (0x084) reads the cycles
-from the last accepted strobe to its marked word at lag zero, so it reads
-RD + 13 (31 at the reset value).
+reaches lag zero at E0 + RD + 13. A value below 6 acts as 6.
+``LANE_LATENCY`` (0x084) reads the cycles from the last in-place strobe to
+its marked word at lag zero, so it reads RD + 13 (31 at the reset value, 19
+for a value of 6 or less). A misplaced
+strobe does not restart that count. Only one that comes less than RD + 2
+cycles after the in-place strobe, and so makes the schedule read the marked
+word again, shows up in the reading, as a later arrival.
 
 The chip must keep the lanes inside the arrival window of *Marten-CORR
 specification*, section "Lane latency": the latest lane's marked word reaches

@@ -144,7 +144,7 @@ Register map
      - ``RELEASE_DELAY``
      - RW, core write
      - 18
-     - [5:0] core cycles from the strobe to the first buffer read, less one; a change restarts the read schedule at the next strobe. Values below 14 make the latest lane late (0 acts as 1)
+     - [5:0] core cycles from the strobe to the first buffer read, less one; a change restarts the read schedule at the next strobe. Values below 14 make the latest lane late, and values below 6 act as 6
    * - 0x018
      - ``CODE_STEP``
      - RW, core write
@@ -199,7 +199,7 @@ Register map
      - ``LANE_LATENCY``
      - R, core
      - 0
-     - [7:0] core cycles from the last accepted in-place strobe to its marked word at lag zero
+     - [7:0] core cycles from the last in-place strobe to the first marked word at lag zero after it; misplaced strobes neither restart nor stop the count
    * - 0x088
      - ``ERROR_WORDS``
      - R, core

@@ -153,15 +153,17 @@ Release and unpack
 The core counts cycles in periods of 2,048 from the first period strobe that
 it accepts. The first strobe accepted after reset, after a restart or after
 a ``RELEASE_DELAY`` change starts the read schedule. Later strobes are only
-checked: a strobe that arrives when the period counter is not at a period
-start is counted in ``STROBE_ERRORS``, realigns the counter, restarts the
-read schedule at that strobe and restarts acquisition. A missing strobe is
-not an error.
+checked. A strobe that starts the read schedule or arrives when the period
+counter is at a period start is in place. Any other strobe is misplaced: it
+is counted in ``STROBE_ERRORS``, realigns the counter, restarts the read
+schedule at that strobe and restarts acquisition. A missing strobe is not an
+error.
 
 Let edge E0 be the ``core_clk`` edge that samples the accepted strobe at the
-pin. The elastic buffers capture read address 0 at edge E0 + RD + 1, where RD
-is ``RELEASE_DELAY``, and one further word every four cycles, for all four
-lanes in the same cycle. The read pointer is 6 bits and runs continuously;
+pin. The elastic buffers capture read address 0 at edge E0 + RD + 1, and one
+further word every four cycles, for all four lanes in the same cycle. RD is
+``RELEASE_DELAY``, except that a value below 6 acts as 6 (see the code
+generator below). The read pointer is 6 bits and runs continuously;
 it leaves the core in Gray code towards each lane.
 
 For each word read, lane N's state is judged from its synchronized write
@@ -270,6 +272,14 @@ dwell ahead of the dwell start, so the SRAM is busy in fewer than one cycle
 in 32. AHB accesses to the code SRAM take a cycle that the reader does not
 need. A dwell reading the code while software writes it sees each word
 before or after the write, and the order is free.
+
+A restart leaves the reader little time. The latch takes P at E0 + 3, the
+reader forms the start address at E0 + 4, and the two words reach their
+registers at edges E0 + 7 and E0 + 8. Sample 0 moves them into the double
+buffer when it is unpacked, at edge E0 + RD + 3, so RD must be at least 6.
+That is why a ``RELEASE_DELAY`` below 6 acts as 6. Every schedule start has
+this timing, whether after a reset, a misplaced strobe or a ``RELEASE_DELAY``
+change.
 
 Correlator bank
 ---------------
@@ -588,9 +598,19 @@ earlier. RD must cover the pin-to-buffer path of the latest lane:
 
 With the reset value RD = 18 the latency from E0 to lag zero is exactly
 RD + 13 = 31 cycles, whatever the lanes' phases and skews within the window,
-and at most 31 cycles from the latest lane's pin. ``LANE_LATENCY`` reports
-the cycles from E0 to the first marked word that reaches lag zero after it.
-If none arrives within 255 cycles, the register keeps its old value.
+and at most 31 cycles from the latest lane's pin. A ``RELEASE_DELAY`` below 6
+acts as 6, so the latency is then 19 cycles.
+
+``LANE_LATENCY`` reports the cycles from E0 of the last in-place strobe to the
+first marked word that reaches lag zero after it. That is the strobe's own
+marked word, RD + 13 cycles later. A misplaced strobe neither restarts nor
+stops the count. If it comes RD + 2 or more cycles after the in-place strobe,
+the marked word has already been unpacked and goes on to lag zero, so the
+register still reads RD + 13. An earlier one drops the word with the rest of
+the schedule, the new schedule reads the same word again from address 0, and
+the register gives that later arrival, RD + 13 plus the misplaced strobe's
+offset. If no marked word arrives within 255 cycles, the register keeps its
+old value.
 
 Floorplan and clocking
 ----------------------

@@ -129,7 +129,9 @@ module mc_code_gen (
         end
     end
 
-    // Prefetch of the next dwell's first two words
+    // Prefetch of the next dwell's first two words. After a restart latch at
+    // E0 + 3 they land at E0 + 7 and E0 + 8, which the schedule's smallest
+    // release delay keeps ahead of the dwell start.
     always @(posedge clk) begin
         if (rst) begin
             fetch_state <= FETCH_IDLE;

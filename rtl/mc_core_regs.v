@@ -348,13 +348,17 @@ module mc_core_regs #(
         end
     end
 
-    // Strobe to lag-zero marker latency
+    // Strobe to lag-zero marker latency, counted from in-place strobes only.
+    // A misplaced strobe can come while the in-place strobe's marked word is
+    // still on its way to lag zero, so it must not restart the count.
+    wire strobe_in_place = strobe_accept && !strobe_error;
+
     always @(posedge clk) begin
         if (rst) begin
             latency_count <= 8'd0;
             latency_armed <= 1'b0;
             lane_latency <= 8'd0;
-        end else if (strobe_accept) begin
+        end else if (strobe_in_place) begin
             latency_count <= 8'd1;
             latency_armed <= 1'b1;
         end else begin

@@ -120,24 +120,29 @@ module mc_schedule (
         end
     end
 
-    // Release delay; a delay below 1 acts as 1
+    // Release delay. A delay below 6 acts as 6, because the code generator
+    // holds a restart's first two words only from edge E0 + 8, and sample 0
+    // loads them at E0 + RD + 3.
+    localparam [5:0] DELAY_LEAST = 6'd6;
+
     reg  [5:0] delay_count;
     reg        delay_active;
     reg        reading;
     reg  [1:0] read_phase;
     reg        read_first;
 
-    wire       short_delay = (cfg_release_delay < 6'd2);
+    wire       short_delay = (cfg_release_delay < DELAY_LEAST);
+    wire [5:0] delay_load  = short_delay ? DELAY_LEAST - 6'd2 : cfg_release_delay - 6'd2;
     wire       delay_over  = delay_active && (delay_count == 6'd0);
-    wire       first_read  = restart_pulse ? short_delay : delay_over;
+    wire       first_read  = delay_over && !restart_pulse;
 
     always @(posedge clk) begin
         if (rst) begin
             delay_count  <= 6'd0;
             delay_active <= 1'b0;
         end else if (restart_pulse) begin
-            delay_count  <= cfg_release_delay - 6'd2;
-            delay_active <= !short_delay;
+            delay_count  <= delay_load;
+            delay_active <= 1'b1;
         end else if (delay_over) begin
             delay_active <= 1'b0;
         end else if (delay_active) begin

@@ -130,6 +130,7 @@ module marten_corr_tb;
     int     lane_delay_ps [4];
     int     lane_skew [4];
     longint lane_pin0_ps [4];
+    int     lane_skew_least;
     longint lane_e0;
     logic   lane_source_on;
     logic   tone_on;
@@ -142,6 +143,7 @@ module marten_corr_tb;
     // Period strobe
     logic   strobe_on;
     longint strobe_e0;
+    longint extra_strobe;
 
     // Stream drive and checking
     int     ready_mode;
@@ -424,16 +426,16 @@ module marten_corr_tb;
         for (int lane = 0; lane < 4; lane++) begin
             lane_phase_ps[lane] = rand_range(0, 4 * core_period_ps - 1);
             lane_delay_ps[lane] = rand_range(400, 1300);
-            lane_skew[lane] = rand_range(0, 8);
+            lane_skew[lane] = rand_range(lane_skew_least, 8);
         end
-        lane_skew[rand_range(0, 3)] = 0;
+        lane_skew[rand_range(0, 3)] = lane_skew_least;
     endtask
 
-    // Period strobe, sampled at the edge after the one that drives it
+    // Period strobe, sampled at the edge after the one that drives it, and one extra strobe off the train
     function automatic logic strobe_due(input longint cycle);
         if (!strobe_on || cycle < strobe_e0)
             return 1'b0;
-        return ((cycle - strobe_e0) % PERIOD) == 0;
+        return ((cycle - strobe_e0) % PERIOD) == 0 || cycle == extra_strobe;
     endfunction
 
     // Strobe and ready, driven 0.2 ns after the rising edge
@@ -1587,9 +1589,13 @@ module marten_corr_tb;
     endtask
 
     task automatic test_lanes();
+        int extra_offsets [4] = '{20, 24, 29, 10};
+        int short_delays [2] = '{0, 5};
         logic [31:0] data;
         logic [31:0] late_before;
         logic [31:0] late_after;
+        longint at;
+        int latency;
         longint now;
         longint marker_pin;
         longint marker_launch;
@@ -1662,6 +1668,50 @@ module marten_corr_tb;
         wait_core(PERIOD * 2);
         reg_expect(A_STROBE_ERRORS, 32'hFFFF, 1, "STROBE_ERRORS with the train in place again");
         reg_expect(A_SLIPS, 32'hFFFF, 1, "SLIPS unchanged by the restart");
+
+        // An extra strobe after an in-place one. From RD + 2 cycles on (20 here), the in-place strobe's
+        // marked word is unpacked and reaches lag zero at RD + 13. One 10 cycles after it drops that word,
+        // and the new schedule reads it again RD + 13 after the extra strobe. The next train strobe is
+        // misplaced too, and the one after it is in place again.
+        foreach (extra_offsets[index]) begin
+            at = strobe_e0 + (floor_div(core_cycle + 64 - strobe_e0, PERIOD) + 1) * PERIOD;
+            extra_strobe = at + extra_offsets[index];
+            latency = (extra_offsets[index] < case_release + 2) ? extra_offsets[index] : 0;
+            latency = latency + case_release + 13;
+            wait_until_cycle(extra_strobe + 60);
+            reg_expect(A_LANE_LATENCY, 32'hFF, latency,
+                       $sformatf("LANE_LATENCY with a strobe %0d cycles after an in-place one", extra_offsets[index]));
+            wait_until_cycle(at + 2 * PERIOD - 200);
+        end
+        extra_strobe = -1;
+        reg_expect(A_STROBE_ERRORS, 32'hFFFF, 1 + 2 * $size(extra_offsets), "STROBE_ERRORS after the extra strobes");
+        wait_status(32'hF, 32'hF, 3500, "lanes usable after the extra strobes");
+
+        // RELEASE_DELAY 0 and 5, which act as 6, on the first schedule after a core reset. A schedule at
+        // another code phase before the reset leaves other words in the code generator. Every lane is at
+        // least three words early, so none is late, and dwell 0 must be the model's.
+        lane_skew_least = 3;
+        foreach (short_delays[index]) begin
+            full_reset();
+            wait_link();
+            configure_case();
+            reg_write(A_CODE_INIT, params[12] ^ 32'h2000);
+            start_strobes(next_grid(core_cycle + 64));
+            wait_until_cycle(strobe_e0 + 40);
+            strobe_on = 1'b0;
+            core_reset_pulse(15000);
+            wait_link();
+            reg_write(A_CODE_INIT, params[12]);
+            reg_write(A_RELEASE_DELAY, short_delays[index]);
+            start_case(OUT_EXACT);
+            case_release = 6;
+            wait_summary(expect_first_dwell, $sformatf("first dwell at RELEASE_DELAY %0d", short_delays[index]));
+            if (out_mode != OUT_EXACT || out_index != expect_group_end(0))
+                fail($sformatf("dwell %0d at RELEASE_DELAY %0d differs from the model's", expect_first_dwell, short_delays[index]));
+            reg_expect(A_LANE_LATENCY, 32'hFF, 19, $sformatf("LANE_LATENCY at RELEASE_DELAY %0d", short_delays[index]));
+            reg_expect(A_LATE_WORDS, 32'hFFFF, 0, "LATE_WORDS with every lane early");
+        end
+        lane_skew_least = 0;
     endtask
 
     // Pipelined transfers, some to another slave that inserts wait states
@@ -2199,6 +2249,7 @@ module marten_corr_tb;
             lane_skew[lane] = 0;
             lane_pin0_ps[lane] = 0;
         end
+        lane_skew_least = 0;
         lane_e0 = GRID_BASE;
         lane_source_on = 1'b0;
         tone_on = 1'b0;
@@ -2224,6 +2275,7 @@ module marten_corr_tb;
         slip_word = -1;
         strobe_on = 1'b0;
         strobe_e0 = GRID_BASE;
+        extra_strobe = -1;
         ready_mode = READY_HIGH;
         ready_low_from = 0;
         ready_low_to = 0;
