@@ -91,14 +91,22 @@ module mc_lane_read (
     // synchronizer at the end of a core reset reads as an event. Overruns
     // count only while the schedule runs: after a core reset it starts long
     // after the lane has seen the read pointer return to 0.
-    reg [2:0] reset_delayed;
+    // A count rather than a delay line: the delay line's first stage equals
+    // the core's reset state towards hclk, and synthesis merged the two.
+    reg [1:0] quiet_cycles;
     reg       slip_previous;
     reg       overrun_previous;
 
-    wire quiet = rst || (|reset_delayed) || resetting_synced;
+    wire quiet = rst || (quiet_cycles != 2'd0) || resetting_synced;
 
     always @(posedge clk) begin
-        reset_delayed    <= {reset_delayed[1:0], rst};
+        if (rst)
+            quiet_cycles <= 2'd3;
+        else if (quiet_cycles != 2'd0)
+            quiet_cycles <= quiet_cycles - 2'd1;
+    end
+
+    always @(posedge clk) begin
         slip_previous    <= slip_synced;
         overrun_previous <= overrun_synced;
     end
