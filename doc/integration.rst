@@ -9,74 +9,36 @@ the ports and registers is specified in *Marten-CORR interface*, and the
 behaviour behind them in *Marten-CORR specification*.
 
 Unless a section names another run, every figure below comes from the
-release run: ``make signoff`` in a fresh clone of commit ``e9206ef`` with an
-empty build folder (run record *Release 1.0, LAGS 40: the release run*),
-that is the routed
-database ``build/flow/lags40/6_final.odb`` with its extracted
-``6_final.spef``, the sign-off run, the own measurements and the hand-off
-made on it.
+release run of release 1.2: ``make signoff`` in a fresh clone of commit
+``@@COMMIT@@`` with an empty build folder (run record *Release 1.2: the
+release run*), that is the routed database
+``build/flow/lags40/6_final.odb`` with its extracted ``6_final.spef``, the
+sign-off run, the own measurements and the hand-off made on it.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 changes the block's function and nothing that the chip
-connects to. Every acquisition dwell now searches a new code phase, and
-``CODE_STEP`` resets to 40 (``LAGS``) instead of 56 (*Marten-CORR
-specification*, search and track control; *Marten-CORR interface*,
-register map). Software that wrote ``CODE_STEP`` keeps its value; software
-that relied on the reset value of 56 now gets 40. With ``CODE_STEP`` = 40 a
-whole acquisition search takes 410 dwells (11.2 ms) where release 1.0 took
-820 (22.4 ms).
+Release 1.2 is laid out from its RTL with release 1.0's floorplan, pins,
+clocks, constraints and flow scripts, so the chip connects to it as to the
+earlier releases. Every view is rebuilt, with the same names and formats.
+Release 1.1 was the same layout as release 1.0 with a functional ECO;
+release 1.2 holds that change in its RTL and seven repairs that software can
+see (*Marten-CORR interface*):
 
-The change is an ECO on release 1.0's routed database: new cells on free
-sites, the nets they touch routed again, every old cell, the clock trees,
-the ports, the pins and the outline as they were. The views are rebuilt
-from the ECO's database, with the same names and formats.
+- a summary that arrives while the waiting summary is written into the
+  output FIFO follows it whole;
+- no core or lane reset sets "lane overrun seen" or counts a slip;
+- ``LANE_LATENCY`` counts from the last in-place strobe only;
+- ``RELEASE_DELAY`` values below 6 act as 6;
+- LINK never reads 0x3;
+- a core-side read cut by ``core_rst_n`` ends with ERROR, or OKAY with the
+  word that the core served.
 
-Release 1.1's hand-off comes from its release run (run record *Release
-1.1: the release run*), which rebuilt release 1.0's database from the same
-scripts before the ECO. On that machine detailed routing gave a slightly
-different layout from release 1.0's release run, so release 1.1's figures
-are not release 1.0's plus the ECO. Where they differ from the figures in
-the sections below, release 1.1's are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.0 (release run)
-     - Release 1.1 (release run)
-   * - Setup at SS (func, shift); hold at FF (sign-off)
-     - +13.9, +55.7 ps; +7.0 ps
-     - +22.7, +55.3 ps; +7.6 ps
-   * - ``core_clk`` insertion at SS, mean and max; skew
-     - 296.7, 322.2 ps; 42.9 ps
-     - 296.9, 322.3 ps; 42.5 ps
-   * - ``core_clk`` insertion at FF, mean and max; skew
-     - 196.6, 217.6 ps; 33.9 ps
-     - 196.8, 217.9 ps; 33.9 ps
-   * - Gray buses, largest spread and delay
-     - 56.9 ps, 172.7 ps
-     - 56.7 ps, 173.2 ps
-   * - Lane latency (bench, 20 resets)
-     - 32.93 cycles, spread 0
-     - 32.93 cycles, spread 0
-   * - Netlist, DEF, GDS (bytes)
-     - 47,889,038; 199,969,012; 209,833,604
-     - 47,866,089; 200,133,891; 210,053,556
-   * - LEF abstract (bytes)
-     - 61,573
-     - 61,573
-
-Pins, outline, layers, macros and the clocks' names are the same in both.
-
-The netlist and the DEF of both releases hold some names that contain the
-absolute path of the checkout that synthesised release 1.0 (Yosys names
-such as ``csa_carry$func$<path>/rtl/mc_fft16.v:338$...``), 1,550 in the
-netlist of release 1.0. Their sizes and sha256 sums in the ``MANIFEST``
-therefore depend on where the checkout lay, and the ``MANIFEST`` counts
-those names. The ECO's own synthesis, which ``equiv`` compares it with,
-reads its sources by relative path.
+The netlist and the DEF hold some names that contain the absolute path of
+the checkout that synthesised the block (Yosys names such as
+``csa_carry$func$<path>/rtl/mc_fft16.v:338$...``). Their sizes and sha256
+sums in the ``MANIFEST`` therefore depend on where the checkout lay, and the
+``MANIFEST`` counts those names.
 
 Outline and macros
 ------------------
@@ -255,7 +217,7 @@ decoded into the data-phase flip-flops.
 Resets
 ------
 
-Every flip-flop has a synchronous reset, because no ASAP7 scan flip-flop has
+Every reset in the block is synchronous, because no ASAP7 scan flip-flop has
 an asynchronous one. Each domain's clock must therefore run while its reset
 is asserted. The minimum lengths are those of *Marten-CORR specification*,
 section "Clocks and resets". The specification requires no order between
