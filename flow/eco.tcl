@@ -91,7 +91,58 @@ utl::report "eco: $changed cells new, resized or moved; $rerouted nets to route 
 
 global_connect
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco.rpt
-detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The router can stop with DRT-1231 on an untouched pin that the new wires left without an access
+# point. The nets of that cell and of the cells within a micron of it then lose their wires too, and
+# routing runs again. The router's messages are caught to find the pins, and kept per attempt.
+for {set attempt 1} {1} {incr attempt} {
+    sta::redirect_string_begin
+    set failed [catch {detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set text [sta::redirect_string_end]
+    set route_log [open $stage_dir/reports/eco_route_$attempt.log w]
+    puts -nonewline $route_log $text
+    close $route_log
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt >= 4 || [llength $pins] == 0} {
+        error "eco: detailed route failed ($message), see $stage_dir/reports/eco_route_$attempt.log"
+    }
+
+    global_route -start_incremental
+    set cleared [dict create]
+    foreach {line pin_name} $pins {
+        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: no cell for pin $pin_name"
+        }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - 1000}]
+        set y0 [expr {[$box yMin] - 1000}]
+        set x1 [expr {[$box xMax] + 1000}]
+        set y1 [expr {[$box yMax] + 1000}]
+        foreach neighbour [$block getInsts] {
+            set other [$neighbour getBBox]
+            if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+                continue
+            }
+            foreach iterm [$neighbour getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || $net eq "" || [$net isSpecial] || [dict exists $cleared [$net getName]]} {
+                    continue
+                }
+                dict set cleared [$net getName] 1
+                set wire [$net getWire]
+                if {$wire ne "NULL" && $wire ne ""} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+        }
+    }
+    utl::report "eco: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access; [dict size $cleared] nets to route again"
+    global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco_$attempt.rpt
+}
 
 set filler_masters {}
 foreach vt {L R SL} {
