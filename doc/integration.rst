@@ -9,11 +9,12 @@ the ports and registers is specified in *Marten-CORR interface*, and the
 behaviour behind them in *Marten-CORR specification*.
 
 Unless a section names another run, every figure below comes from the
-release run of release 1.2: ``make signoff`` in a fresh clone of commit
-``@@COMMIT@@`` with an empty build folder (run record *Release 1.2: the
-release run*), that is the routed database
-``build/flow/lags40/6_final.odb`` with its extracted ``6_final.spef``, the
-sign-off run, the own measurements and the hand-off made on it.
+release run of release 1.0: ``make signoff`` in a fresh clone of commit
+``e9206ef`` with an empty build folder (run record *Release 1.0, LAGS 40:
+the release run*). Release 1.2 is a new layout with the same floorplan,
+pins and clocks; its release run had not finished when these notes were
+written, so its own figures (clock insertion, Gray buses, timing models)
+are not given here yet.
 
 Releases
 --------

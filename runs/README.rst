@@ -121,3 +121,19 @@ as the flow reports it (taps included).
      - 0
      - 0
      - not read
+   * - ``release_1_2``, first start
+     - global route (the flow stopped below the setup floor)
+     - -272.2 at placement, -216.0 at global route
+     - -1,457 at placement
+     - not run
+     -
+     -
+     - not read
+   * - ``release_1_2``
+     - the flow's ECO stage (run in progress when recorded)
+     - +19.7 at placement, -17.6 at global route, -16.9 on routed wires before the ECO stage's repair
+     - -86.2 on routed wires
+     - not read
+     - 0
+     - 0 from the router
+     - not read

@@ -11,126 +11,82 @@ and track control steers the code phase and the NCO. Detections leave on an
 AXI4-Stream port; registers and the code memory are on AHB-Lite.
 
 The block is flat, in ASAP7, with a 1.2 GHz core clock, 13 SRAM macros and
-about 124,000 cells at `LAGS` = 40.
+about 123,000 cells (synthesized) at `LAGS` = 40.
 
-![Routed layout of release 1.0, flip-flops coloured by unit](runs/release_1_0.png)
+![Placed layout of release 1.2's first start, flip-flops coloured by unit](runs/release_1_2_place_first.png)
 
-**Release 1.0 is commit `e9206ef`.** `make signoff` in a fresh clone of that
-commit, with an empty build folder, rebuilt the design from synthesis to GDS
-and, in the same command, `signoff run` printed `SIGNOFF PASS`, the own
-measurements passed, `make handoff` wrote every hand-off view, the abstract
-routed in a trial top and the timing-model check passed all four models:
-`make signoff: PASS` in 4 hours 9 minutes (run record *Release 1.0, LAGS 40:
-the release run*).
+**Release 1.2 is not signed off.** Its RTL (seven repairs on release 1.1)
+passes the bench, coverage and mutants, and its release run, `make
+signoff` of commit `3f5bb78` in a clone beside the checkout, had routed the
+design and was in the flow's ECO stage when this README was written, so no
+`signoff run`, measurement or hand-off of release 1.2 is recorded here (run
+record *Release 1.2: the release run*). Releases 1.0 and 1.1 stay signed
+off.
 
-**Release 1.1 is commit `3706a08`**, a functional ECO on release 1.0's
-routed database. One uninterrupted `make signoff` in a fresh clone of that
-commit, placed beside the project's checkout so that `lock` was judged,
-with an empty build folder, rebuilt release 1.0 from synthesis to GDS and
-signed it off (`SIGNOFF PASS marten_corr`), routed the ECO and signed it
-off (`SIGNOFF PASS marten_corr-eco1`), showed each new bench check failing
-on release 1.0's RTL, and passed the own measurements on the ECO's
-database, the hand-off and the model check (4 of 4 models): `make signoff:
-PASS` in 5 hours 11 minutes (run record *Release 1.1: the release run*).
-An earlier release run, made in steps with two fixes on the way (commits
-`e02c035` and `f40e1bd`), gave the same figures but for the count of
-rerouted nets (run record *Release 1.1:
-the first release run, in steps*).
+Earlier releases: release 1.0 is commit `e9206ef` (run record *Release
+1.0, LAGS 40: the release run*). Release 1.1 is commit `3706a08`, the
+acquisition change as a functional ECO on release 1.0's routed database
+(run record *Release 1.1: the release run*); its scripts and patches stay
+in `eco/` and run at commit `81a19ac`, the last whose sources are release
+1.0's.
 
-Signed off: the layout of release 1.0 against every check of `signoff` in
-both modes (`func`, `shift`) at every corner; release 1.1's layout, the ECO on that database, against every check of `signoff` in both modes at every corner, with `[frozen]` against release 1.0 and the ECO plan's goals. Not signed off:
-anything outside the block (chip-level timing, the chip's supply grid, the
-SRAMs' own layouts, which the kit's macros leave empty) and the items under
-*Known limitations*.
+## Release 1.2
 
-## Release 1.1
-
-Release 1.1 is a functional ECO on release 1.0's routed database (`eco/`,
-run record *ECO 1: acquisition stepping*). `make` still builds release 1.0
-unchanged from `rtl/`; the ECO's sources are patches that make applies to a
-copy under `build/eco1/src`.
+Release 1.2 is a new layout from the RTL, with the same floorplan, pins,
+clocks and flow scripts as release 1.0. Its RTL is release 1.1's with seven
+repairs (run record *Release 1.2: seven repairs and the reset simulation*).
 
 For software:
-- Every acquisition dwell searches a new code phase. An acquisition step
-  (no peak over `ACQ_THRESHOLD`, or a peak with `TRACK_EN` clear) starts
-  from the setting of the dwell in flight, so a whole search at
-  `CODE_STEP` = `LAGS` = 40 takes 410 dwells (11.2 ms) instead of 820
-  (22.4 ms). A target k windows from `CODE_PHASE_INIT` is centred at dwell
-  k + 3 instead of 2k + 2 (bench figure `acquisition_dwells_to_centre`: 6
-  for k = 3, 8 on release 1.0's RTL).
-- `CODE_STEP` resets to 40 (`LAGS`) instead of 56, which left 16 of every
-  56 samples unsearched.
-- Centring, track and the step after a loss of lock behave as in release
-  1.0.
+- A summary that arrives while the waiting summary is being written into
+  the output FIFO now follows it whole; before, it could tear the waiting
+  summary or vanish.
+- A core reset or a lane reset no longer sets "lane overrun seen"
+  (STATUS[7:4]) or counts a slip in SLIPS.
+- `LANE_LATENCY` counts from the last in-place strobe only; a misplaced
+  strobe after it no longer restarts the count.
+- `RELEASE_DELAY` values below 6 act as 6, so a schedule's first samples
+  always meet their own code chips (`LANE_LATENCY` then reads 19).
+- LINK never reads 0x3: link up clears in the cycle that shows the core in
+  reset.
+- A core-side read cut by `core_rst_n` ends with ERROR, or OKAY with the
+  word the core served; never with data cleared by the reset.
+- As in release 1.1, every acquisition dwell searches a new code phase and
+  `CODE_STEP` resets to 40 (`LAGS`).
 
-For the chip: no port, pin, outline, clock tree or placed cell changes; the
-hand-off views are rebuilt from the ECO's database, and no timing changes
-beyond those rebuilt views. The ECO added 29 cells (none by timing repair)
-and routed 83 nets again (the sign-off's goals count 91); no old cell moved (`signoff` `frozen` and goals).
-
-### Targets and results of release 1.1
-
-Every figure comes from release 1.1's release run, `make signoff` of
-commit `3706a08` (run record *Release 1.1: the release run*), on the ECO's
-database.
-
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Acquisition, dwells to centre a target 3 windows out | at most k + 3 = 6 | 6 (release 1.0's RTL: 8) | bench `acquire` (`bench_acquisition_dwells_to_centre`) |
-| New bench checks on release 1.0's RTL | each fails | each of the 10 fails with its own line | `make eco-bench-r10` |
-| Throughput, report latency, lane latency | as release 1.0 | 1.000; 3,715 cycles; 32.93 cycles, spread 0 | bench |
-| Setup, every clock, both modes | 0 | met: +22.7 ps (`core_clk`, func, SS), +55.3 ps (shift) | `signoff` slack |
-| Hold, both modes | 0 | met: +7.6 ps (FF), +22.7 ps (SS) | `signoff` slack |
-| Static IR drop | 2% | met: VDD 1.00% (6.97 mV), VSS 0.89% (6.20 mV) | `signoff` ir |
-| DRC, LVS | clean | clean | `signoff` drc, lvs |
-| Power | (recorded) | 125.8 mW at TT on the workload | `signoff` power |
-| ECO size | at most 40 cells added, 150 nets rerouted, 0 cells moved | 29, 91, 0 (12 of 12 goals) | `signoff` goals, frozen |
-| Tree skew and insertion | 80 ps, 350 ps at SS | `core_clk` 296.9 ps mean, 322.3 ps max, 42.5 ps skew; lane trees at most 110.8 ps and 23.8 ps; `hclk` 132.1 ps and 10.4 ps | `make measure` |
-| Gray-bus spread and delay | 150 ps, 700 ps | at most 56.7 ps and 173.2 ps | `make measure` |
-| SLVT share, utilization | 28%; 50% at the start | 8.0%; 49.7% at the floorplan, 50.2% final | `make measure` |
-| Reset simulation, scan shift | no unknown control output; every chain | 6 of 6 judged outputs: `hreadyout`, `hresp`, `det_tvalid` and `det_tlast` from reset through one dwell, `hrdata` at the end of every read, `det_tdata` in every stream beat; `scan_out` not judged, since the RTL ties it to 0; 16 of 16 chains | `make measure` |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 in control | 99.18% lines, 98.10% branches; 29 of 30, 17 of 20 | `signoff` coverage, mutants |
-| Timing models | within 2 ps of the flat block | 4 of 4 models; largest judged difference 1.0 ps | `make model-check` |
-| Abstract pin access | every signal pin routed in a trial top | 371 of 371, no violation | `make handoff` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS marten_corr-eco1 | `signoff` |
-
+For the chip: ports, pins, outline, macros, clocks and constraints are as
+in release 1.0. Every hand-off view is rebuilt; the figures that the chip
+uses (clock insertion, Gray buses, timing models) are in *Marten-CORR
+integration notes* and below.
 
 ## Targets and results
 
-Every figure comes from the release run of commit `e9206ef` (run record
-*Release 1.0, LAGS 40: the release run*).
+The bench, coverage and mutant figures come from `signoff run --only
+lock,design,bench,coverage,mutants` on commit `00ce32b` (RTL and bench as
+in `3f5bb78`); the flow figures from the release run's stage logs (run
+record *Release 1.2: the release run*). Targets that only the finished run
+measures are marked not yet measured; release 1.1's figures for them are in
+its run record.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 1.0 sample per cycle per polarization | 1.000 | bench `workload` (`bench_samples_per_cycle`) |
+| Throughput | 1.0 sample per cycle per polarization | 1.000 | bench `workload` |
 | Report latency | within one dwell, 32,768 cycles | 3,715 cycles | bench `workload` |
-| Lane latency, latest pin to lag zero | at most 40 cycles | 32.93 cycles (RELEASE_DELAY 20) | bench `resets`, 20 resets |
-| Lane latency spread over 20 resets | 0 | 0 | bench `resets` |
-| Setup, every clock, both modes | 0 | met: +13.9 ps (`core_clk`, func, SS), +55.7 ps (shift) | `signoff` slack |
-| Hold, both modes | 0 | met: +7.0 ps (FF), +25.3 ps (SS) | `signoff` slack |
-| Slew, capacitance | Liberty's limits | met | `signoff` electrical |
-| Static IR drop | 2% | met: VDD 1.00% (6.97 mV), VSS 0.89% (6.20 mV), at elastic-buffer SRAMs | `signoff` ir |
-| DRC, LVS | clean | clean (LVS by tracing metal to pins; ASAP7 has no LVS deck) | `signoff` drc, lvs |
-| Outline | 47,500 to 49,500 um2, aspect 1.95 to 2.05 | 49,385 um2, 1.986 | `signoff` goals |
-| Power | (recorded) | 125.8 mW at TT on the workload, 76.9 mW of it in the SRAMs | `signoff` power |
-| Tree skew and insertion | 80 ps, 350 ps at SS | `core_clk` 296.7 ps mean, 322.2 ps max, 42.9 ps skew (FF: 196.6, 217.6, 33.9 ps); lane trees at most 110.8 ps and 23.9 ps; `hclk` 132.2 ps and 10.9 ps | `tools/clock_insertion` |
-| Gray-bus spread and delay | 150 ps, 700 ps | at most 56.9 ps and 172.7 ps over all eight buses | `tools/gray_buses.tcl` |
-| SLVT share | at most 28% | 8.0% of cells | `tools/slvt_share.tcl` |
-| Utilization | 50% at the start | 49.7% at the floorplan, 50.2% final | `tools/utilization.tcl` |
-| Reset simulation, scan shift | no unknown control output; every chain | pass; 16 of 16 chains | `make measure` |
-| Cells | 250,000 at most | 126,446 synthesized at `LAGS` = 40; 10,020 timing repair buffers after routing | `signoff` size, final report |
-| Coverage | 90% of lines and branches | 99.18% lines, 98.10% branches | `signoff` coverage |
+| Lane latency, latest pin to lag zero; spread over 20 resets | at most 40 cycles; 0 | 32.93 cycles (RELEASE_DELAY 20); 0 | bench `resets` |
+| Acquisition, dwells to centre a target 3 windows out | at most k + 3 = 6 | 6 | bench `acquire` |
+| New checks of the seven repairs | each fails without its repair | each fails (four runs fail on release 1.1's RTL) | run record *Release 1.2: seven repairs and the reset simulation* |
+| Coverage | 90% of lines and branches | 99.18% lines, 98.12% branches | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff` mutants |
-| Timing models | within 2 ps of the flat block | 4 of 4 models; largest judged difference 0.7 ps | `make model-check` |
-| Abstract pin access | every signal pin routed in a trial top | 371 of 371, no violation | `tools/abstract_access.tcl` in `make handoff` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff` |
+| Reset simulation | no unknown control output | 6 of 6 judged outputs: `hreadyout`, `hresp`, `det_tvalid` and `det_tlast` from reset through one dwell, `hrdata` at the end of every read, `det_tdata` in every stream beat; `scan_out` not judged, since the RTL ties it to 0 | `tools/reset_sim` |
+| Clock-domain crossings | every crossing under an entry | 148 crossings on the synthesized netlist | `signoff` crossings (synthesized netlist only) |
+| Setup, `core_clk` at SS | 0 | +19.7 ps at placement, +9.7 ps after the trees, -17.6 ps after repair at global route, -16.9 ps on the routed wires before the ECO stage's repair | flow stage logs |
+| Routing | no violation | 0 from the router; 859,871 um of wire | flow stage logs |
+| Sign-off, measurements, hand-off, model check | SIGNOFF PASS; each passes | not yet measured | `make signoff` |
 
 The IR analysis counts the specification's SRAM power (30 mW for the 13
-macros) on top of the power the kit's Liberty gives them, so it charges
-about 77 mW of SRAM power against the specification's 30 mW and is
-pessimistic. The 2% limit is held under that analysis.
+macros) on top of the power the kit's Liberty gives them, so it is
+pessimistic in the SRAMs. The 2% limit is held under that analysis.
 
-## Release 1.0
+## Hand-off
 
 `make signoff` writes the hand-off into `build/handoff/` (none of it is
 committed; a clean checkout rebuilds it), and *Marten-CORR integration
@@ -161,19 +117,22 @@ Known limitations:
   removed (`[[retimed]]` in the sign-off configuration); what they feed
   rests on random runs there, not on a proof.
 - The IR analysis is pessimistic in the SRAMs: it charges about 77 mW of
-  SRAM power against the specification's 30 mW (see above).
+  SRAM power against the specification's 30 mW.
 - The SRAMs are the kit's fakeram and fakeregfile macros: abstract, Liberty
   at a typical corner only (sign-off derates them 10%) and no layout, so the
   GDS holds empty SRAM cells.
-- The flow repairs hold with both corners loaded, so its own repair reads
-  `scan_in` port paths up to 23 ps better than sign-off. The final stage
-  now reports hold with the fast corner alone, and that report equals
-  sign-off's; hold margin at FF is 7.0 ps.
 - The Liberty models carry no OCV and only the late clock-to-output; their
   reset arcs include the synchronizer's clock latency (reported, not
   judged, by the model check).
 - The cell count is about 2.5 times the requirements' estimate at the
   smallest accepted `LAGS`; the lock's ceiling is 250,000.
+- The reset simulation does not judge `scan_out`, which the RTL ties to 0
+  (scan is stitched into the netlist); the scan shift simulation covers it
+  on the routed netlist.
+- The lane's rule that counts overruns only while the read schedule runs is
+  not exercised by the bench, since in zero-delay simulation the window
+  after a core reset already covers it; a lane that has not been reset yet
+  can report events from its power-up state once the core is out of reset.
 
 Not run: timing of the block inside a chip (flat or with the models), a
 supply connection from a chip grid (the IR analysis feeds the M8 pins
@@ -188,122 +147,79 @@ Closed:
 - Specification, interface, integration notes and review table (`doc/`),
   bit-exact reference model and generated test cases (`model/`,
   `tests/cases/`).
-- Full RTL at full size (`LAGS` = 40); RTL freeze at `b9221fe`: the first
-  full pass called for no RTL change. After the freeze an RTL change needs
-  a reason from a report, a review or a failing test, recorded with it.
-- The bench of release 1.0: eleven runs, all passing on the RTL and, under `gatesim`, on
-  the synthesized and the routed netlists from three random starts and from
-  all ones. Coverage and mutants pass their bars.
-- The flow from synthesis to GDS: synthesis, floorplan, scan insertion and
-  placement, clock trees, global and detailed routing, a scripted ECO stage
-  on the routed database, final views and GDS, each stage saving its
-  database (`flow/`).
-- Static IR drop: the grid's M6 straps at 2.7 um and M7 straps and M8 pins
-  at 10.8 um took the drop from 2.61% to 1.00% (run record *Power grid for
-  the IR drop, LAGS 40: where the drop sits* shows where the drop sat and
-  the estimate that chose the grid).
-- Hold buffers: 12,433 of the 13,311 at the tree stage were scan hops between
-  flops on different clock trees (run record *Hold buffers, LAGS 40: where
-  the tree stage's 13,311 came from*). With the
-  chains stitched by clock gate first, the tree stage adds 4,109; timing
-  repair buffers fell from 19,237 to 10,020 cells.
-- The final stage extracts in a session of its own and times the SPEF per
-  corner; its setup figures equal sign-off's, and its fast-corner hold
-  report, one session a mode with the fast corner alone, equals sign-off's.
-- `make signoff` rebuilds every stage, runs `signoff run` in full, the own
-  measurements, the hand-off and the timing-model check, and fails if any
-  of them fails.
+- Full RTL at full size (`LAGS` = 40); an RTL change after the freeze at
+  `b9221fe` needs a reason from a report, a review or a failing test,
+  recorded with it.
+- The bench: twelve runs, passing on the RTL and, under `gatesim`, on the
+  synthesized and routed netlists; coverage and mutants pass their bars.
+  Each of release 1.2's repairs has a check that fails on the RTL without
+  it.
+- The flow from synthesis to GDS, each stage saving its database
+  (`flow/`), with a scripted ECO stage for hold on the routed database.
+- Static IR drop, hold buffers and the final stage's timing reports (run
+  records *Power grid for the IR drop, LAGS 40: where the drop sits* and
+  *Hold buffers, LAGS 40: where the tree stage's 13,311 came from*).
 - The hand-off (`make handoff`) and its timing-model check; the abstract
   routes in a trial top.
-- Release 1.0 (commit `e9206ef`): one `make signoff` from a clean checkout,
-  with `SIGNOFF PASS`, the own measurements, the whole hand-off and the
-  timing-model check.
-
-- Release 1.1's sources: the RTL, model, case and testbench patches in
-  `eco/`, with the bench's new checks passing on the patched RTL (20 of 20
-  bench items, `acquisition_dwells_to_centre` 6) and failing on release
-  1.0's, and the specification, register table and review rows E1 to E4.
-- The ECO stage as a script on release 1.0's routed database, its
-  sign-off configuration (`signoff/marten_corr_eco1.toml`, with `[frozen]`
-  against release 1.0 and the ECO plan's goals) and `make signoff` running
-  both sign-offs, the measurements and the hand-off of the ECO.
 - Each own check seen to fail once on a planted fault (run record *Own
-  checks on planted faults*); six of the faults are `[[fault]]` entries of
-  the release 1.1 configuration.
-- Release 1.1 (commit `3706a08`): one uninterrupted `make signoff` from a
-  clean checkout beside the project's checkout: `SIGNOFF PASS marten_corr`
-  with the lock judged, `SIGNOFF PASS marten_corr-eco1`, the ECO's bench
-  checks failing on release 1.0's RTL (`make eco-bench-r10`), and the own
-  measurements, the hand-off and the model check on the ECO's database.
-- The four-state reset simulation loads the code memory, reads over AHB
-  and runs one dwell, so that each of its six judged outputs can fail. Its
-  `hrdata`, `det_tdata` and `det_tvalid` items were seen to fail on planted
-  faults (run record *Own checks on planted faults*).
+  checks on planted faults*); the quicker faults are `[[fault]]` entries of
+  the sign-off configuration.
+- Releases 1.0 and 1.1, each from one `make signoff` in a clean checkout.
+- Release 1.2's RTL: the seven repairs with their bench checks, the
+  reset simulation's six judged outputs with a planted fault for each data
+  output, and the specification and interface corrections.
 
 Open:
-- Release 1.0 rebuilt on this machine routes slightly differently from
-  release 1.0's release record, made on another machine (setup +22.7 ps
-  against +13.9 ps, 686,350 um of wire against 686,395); both release 1.1
-  runs on this machine gave the same layout. The cause was not looked for.
-- The ECO's sign-off counts 91 rerouted nets in the release run where the
-  first release run's counted 83; the ECO stage names 83 nets in both. Not
-  looked into; both are under the plan's 150.
-- The ECO stage (`eco/acq_step.tcl`) still names five select nets like the
-  gates that drive them; `eco/net_names.tcl` renames them before the final
-  steps, so the stage's database keeps the names and only the views differ.
-- The known limitations and the checks not run, listed under *Release
-  1.0*, stand for both releases.
+- Release 1.2's sign-off: its release run had not finished `make signoff`
+  when this was written (see the top).
+- Global placement of release 1.2's netlist ran to its overflow target and
+  gave about 30% more half-perimeter wire length than a run on release
+  1.1's RTL, whose global placement stopped on a divergence (GPL-0998) and
+  kept a more compact snapshot (run record *Release 1.2: the release run*). It tore one FFT part apart,
+  which the placement step that gathers failing cones mended; the wire
+  length itself was not looked into.
+- The release run reused its own first start's synthesis, floorplan and
+  global placement, whose inputs did not change, after the placement step
+  was added; no release run from an empty build folder has been made of
+  the final commit.
+- The specification's marker rule names usable lanes, but the RTL also
+  drops the marker of a late word from a usable lane (read in the RTL, not
+  simulated); the rule does not say so.
+- Release 1.1's ECO files (`eco/`): its sign-off counted 91 rerouted nets
+  where the first release run counted 83, and its stage names five select
+  nets like their gates (renamed before the final steps); neither was
+  looked into, and the files no longer take part in the build.
+- The known limitations and the checks not run, listed under *Hand-off*.
 
 ## Using it
 
 Tools: the machine's `signoff` command (required: it is the project's
 sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator,
-KLayout and Python 3 with NumPy.
+Icarus Verilog, KLayout and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test; bench, coverage and mutants under `signoff`, then the ECO's bench on the patched copy, beside the flow through global placement (not timing-driven in CI); `signoff --early` and the floorplan check on that database |
+| `bash .ci/run` | the test command: model self-test; bench, coverage and mutants under `signoff` beside the flow through global placement (not timing-driven in CI); `signoff --early` and the floorplan check on that database |
 | `make model` | the reference model's self-test |
 | `make cases` | regenerates `tests/cases/` from the model (generated files) |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make lint` | Verilator lint of the RTL |
 | `make synth floorplan gpl place cts grt route eco final` | the flow stages, each saving its database under `build/flow/lags40/`; `make final` runs them all |
-| `make measure` | the own measurements on `build/flow/lags40/6_final.odb`, or on `DB=...` (trees, Gray buses, SLVT share, utilization, reset and scan simulations; `RESET_SIM_RTL=...` for a patched RTL) |
+| `make measure` | the own measurements on `build/flow/lags40/6_final.odb`, or on `DB=...` (trees, Gray buses, SLVT share, utilization, reset and scan simulations) |
 | `make -j 4 handoff` | the hand-off views in `build/handoff/` from the routed database (database, GDS, DEF, netlist, LEF, SPEF, Liberty and SDC per mode and corner, Gray-bus and lane-latency tables, manifest), and the abstract's routing in a trial top |
 | `make -j 4 model-check` | each Liberty model against the flat routed block, within 2 ps |
 | `make picture DB=... PNG=...` | the layout picture of a stage's database |
-| `make eco-src`, `make eco-synth`, `make eco` | the patched copy of the sources, its synthesis, and the ECO stage with release 1.0's final steps into `build/eco1/stage/` |
-| `make eco-paths DB=... SPEF=...`, `make eco-picture PNG=...` | setup at SS and hold at FF of the changed paths; the picture of the ECO's area |
-| `make eco-bench-r10` | the ECO's bench on release 1.0's RTL; passes only if each new check fails there |
-| `make signoff` | release 1.0's stages, then the ECO; then side by side release 1.0's `signoff run`, the ECO's `signoff run` followed by `make eco-bench-r10`, and `make measure`, `make handoff` and `make model-check` on the ECO's database (logs in `build/signoff/logs/`); fails if any fails |
+| `make signoff` | every stage to GDS, then side by side `signoff run` (8 cores) and `make measure`, `make handoff` and `make model-check` (logs in `build/signoff/logs/`); fails if any fails |
 
 `build/` is where every stage writes; make it a link to a cache folder if you
 like. A stage reruns when its inputs' content changes.
 
-A trial of `.ci/run` in a fresh clone of commit `7247a58` (release 1.1
-signed off), with an empty HOME and the machine otherwise idle, passed in
-1,276 s. A trial of `.ci/run` in a fresh clone of commit `1c2394f` (the ECO's
-fallback RTL), with an empty HOME and at the lowest scheduling priority,
-passed in 1,323 s while the release run's global placement shared the
-machine; one of commit `5e631d7` (the ECO's bench added) passed in 1,153 s
-while an ECO stage shared the machine.
-
-CI time: the landing of commit `d28f819` ran `.ci/run` in 1,037 s (17
-minutes; that of `33080bf` took 899 s): the bench, coverage and mutants at
-8 threads beside synthesis and global placement at 6 threads (not
-timing-driven), then `signoff --early` and the floorplan check on that
-database. A run of `.ci/run` in a fresh
-clone of commit `dc7bc2a`, with an empty HOME and the machine otherwise
-idle, passed in 1,059 s; one in a fresh clone of the release commit
-`e9206ef` passed in 1,193 s while a release run's global placement shared
-the machine.
-
-`make signoff` of release 1.1 took 5 hours 11 minutes on 15 cores in its
-release run: 2 hours 54 minutes to release 1.0's GDS, 1 hour for the ECO's
-synthesis, stage and final steps, then 77 minutes in which release 1.0's
-`signoff run` (63 minutes), the ECO's `signoff run` and bench on release
-1.0's RTL (69 minutes) and the measurements, hand-off and model check
-(about 50 minutes) ran side by side; used memory then peaked at 45.3 GB of
-47. Release 1.0's took about 4 hours.
+A trial of `.ci/run` in a fresh clone of commit `61a557e` (release 1.2's
+flow), with an empty HOME and at the lowest scheduling priority, passed in
+1,554 s while the release run's detailed routing shared the machine; one of
+commit `3a49bab` (the seven repairs) passed in 1,144 s beside the release
+run's global placement. On an idle machine CI took 1,059 to 1,276 s in
+earlier trials.
 
 ## Documents
 
