@@ -12,9 +12,8 @@ Unless a section names another run, every figure below comes from the
 release run of release 1.0: ``make signoff`` in a fresh clone of commit
 ``e9206ef`` with an empty build folder (run record *Release 1.0, LAGS 40:
 the release run*). Release 1.2 is a new layout with the same floorplan,
-pins and clocks; its release run had not finished when these notes were
-written, so its own figures (clock insertion, Gray buses, timing models)
-are not given here yet.
+pins and clocks; it is not yet signed off, so its own figures (clock
+insertion, Gray buses, timing models) are not given here yet.
 
 Releases
 --------

@@ -93,8 +93,10 @@ global_connect
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco.rpt
 
 # The router can stop with DRT-1231 on an untouched pin that the new wires left without an access
-# point. The nets of that cell and of the cells within a micron of it then lose their wires too, and
-# routing runs again. The router's messages are caught to find the pins, and kept per attempt.
+# point, or end with violations between new and untouched wires that its later iterations do not
+# touch. The nets of the cells within a micron of each such pin or violation then lose their wires,
+# and routing runs again. The router's messages are caught to find the pins, and kept per attempt.
+set micron [$block getDbUnitsPerMicron]
 for {set attempt 1} {1} {incr attempt} {
     sta::redirect_string_begin
     set failed [catch {detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
@@ -102,26 +104,42 @@ for {set attempt 1} {1} {incr attempt} {
     set route_log [open $stage_dir/reports/eco_route_$attempt.log w]
     puts -nonewline $route_log $text
     close $route_log
-    if {!$failed} {
-        break
+
+    # Areas to clear, in database units
+    set boxes {}
+    if {$failed} {
+        foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+            set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no cell for pin $pin_name"
+            }
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    } else {
+        set report [open $stage_dir/reports/eco_drc.rpt]
+        set drc [read $report]
+        close $report
+        foreach {line x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $drc] {
+            lappend boxes [list [expr {int($x0 * $micron)}] [expr {int($y0 * $micron)}] \
+                [expr {int($x1 * $micron)}] [expr {int($y1 * $micron)}]]
+        }
+        if {[llength $boxes] == 0} {
+            break
+        }
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt >= 4 || [llength $pins] == 0} {
-        error "eco: detailed route failed ($message), see $stage_dir/reports/eco_route_$attempt.log"
+    if {$attempt >= 4 || [llength $boxes] == 0} {
+        error "eco: detailed route left [llength $boxes] violations or failed ($message), see $stage_dir/reports/eco_route_$attempt.log"
     }
 
     global_route -start_incremental
     set cleared [dict create]
-    foreach {line pin_name} $pins {
-        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco: no cell for pin $pin_name"
-        }
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - 1000}]
-        set y0 [expr {[$box yMin] - 1000}]
-        set x1 [expr {[$box xMax] + 1000}]
-        set y1 [expr {[$box yMax] + 1000}]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {$x0 - $micron}]
+        set y0 [expr {$y0 - $micron}]
+        set x1 [expr {$x1 + $micron}]
+        set y1 [expr {$y1 + $micron}]
         foreach neighbour [$block getInsts] {
             set other [$neighbour getBBox]
             if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
@@ -140,7 +158,7 @@ for {set attempt 1} {1} {incr attempt} {
             }
         }
     }
-    utl::report "eco: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access; [dict size $cleared] nets to route again"
+    utl::report "eco: attempt $attempt left [llength $boxes] pins or violations; [dict size $cleared] nets to route again"
     global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco_$attempt.rpt
 }
 

@@ -130,10 +130,10 @@ as the flow reports it (taps included).
      -
      - not read
    * - ``release_1_2``
-     - the flow's ECO stage (run in progress when recorded)
+     - final views (stopped before sign-off: 105 violations after the flow's ECO stage)
      - +19.7 at placement, -17.6 at global route, -16.9 on routed wires before the ECO stage's repair
      - -86.2 on routed wires
      - not read
      - 0
-     - 0 from the router
+     - 0 after detailed route, 105 after the ECO stage
      - not read

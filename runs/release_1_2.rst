@@ -30,8 +30,9 @@ only when its inputs change by content:
      - ``3f5bb78`` (the ECO stage routes again around such pins)
      - extraction, the flow's ECO stage, final views, then the sign-off
        run beside the measurements, hand-off and model check
-     - still running when this record was written (the ECO stage's second
-       routing attempt, 17:30)
+     - stopped by hand at 17:56 in the final views: the ECO stage's second
+       routing attempt had ended with 105 violations, which the sign-off
+       run would fail
 
 First start: one FFT part torn apart
 ------------------------------------
@@ -127,6 +128,41 @@ that owns each pin without access point and of the cells within a micron of
 it (73 nets for that pin on the routed database, counted in a separate
 session), routes them globally again and runs detailed routing again.
 
+In the third start the first routing attempt stopped again on the same pin
+(1,741 s into the stage as before). The second attempt cleared 73 nets and
+ran 64 iterations in 35 minutes, but the violations stayed at 105 from
+about the second iteration on, each iteration taking under a second, and
+the router returned without an error (stage 4,034 s, 26.7 GB)::
+
+    [INFO DRT-0199]   Number of violations = 105.
+    Total wire length = 860479 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violation type (``eco_drc.rpt``)
+     - Count
+   * - Short
+     - 35
+   * - Lef58EolKeepOut
+     - 42
+   * - Metal Spacing
+     - 15
+   * - Lef58SpacingEndOfLine
+     - 8
+   * - Lef58CutSpacingTable, Cut Short
+     - 3, 2
+
+Most are between a new buffer's net (``net156xx``) and an untouched net,
+near the west edge (x 2 to 27 um, y 128 to 150 um) and the east edge
+(x 305 um). The ECO stage now also reads the
+router's violation report after a clean return and treats each violation's
+box as it treats a pin without access point: the nets of the cells within a
+micron lose their wires and routing runs again, up to four attempts, after
+which the stage fails. On the third start's routed database, in a separate
+session, the 105 boxes gave 2,386 nets to clear; the scan over the cells
+took 9 minutes in Tcl. The rerouting itself was not run.
+
 Global placement
 ----------------
 
@@ -149,6 +185,7 @@ Not checked
 -----------
 
 - The sign-off run, the own measurements, the hand-off and the model check
-  of release 1.2: the run had not reached them when this record was
-  written.
+  of release 1.2: the run was stopped before them.
+- The ECO stage's rerouting around the violations, and its time, since the
+  session ended first.
 

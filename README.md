@@ -16,12 +16,12 @@ about 123,000 cells (synthesized) at `LAGS` = 40.
 ![Placed layout of release 1.2's first start, flip-flops coloured by unit](runs/release_1_2_place_first.png)
 
 **Release 1.2 is not signed off.** Its RTL (seven repairs on release 1.1)
-passes the bench, coverage and mutants, and its release run, `make
-signoff` of commit `3f5bb78` in a clone beside the checkout, had routed the
-design and was in the flow's ECO stage when this README was written, so no
-`signoff run`, measurement or hand-off of release 1.2 is recorded here (run
-record *Release 1.2: the release run*). Releases 1.0 and 1.1 stay signed
-off.
+passes the bench, coverage and mutants. Its release run, `make signoff` in
+a clone beside the checkout, routed the design, but the flow's ECO stage
+left 105 routing violations around its new buffers, and the run was
+stopped before the sign-off run. The ECO stage now routes again around
+such violations; that was not run yet (run record *Release 1.2: the release
+run*). Releases 1.0 and 1.1 stay signed off.
 
 Earlier releases: release 1.0 is commit `e9206ef` (run record *Release
 1.0, LAGS 40: the release run*). Release 1.1 is commit `3706a08`, the
@@ -79,7 +79,7 @@ its run record.
 | Reset simulation | no unknown control output | 6 of 6 judged outputs: `hreadyout`, `hresp`, `det_tvalid` and `det_tlast` from reset through one dwell, `hrdata` at the end of every read, `det_tdata` in every stream beat; `scan_out` not judged, since the RTL ties it to 0 | `tools/reset_sim` |
 | Clock-domain crossings | every crossing under an entry | 148 crossings on the synthesized netlist | `signoff` crossings (synthesized netlist only) |
 | Setup, `core_clk` at SS | 0 | +19.7 ps at placement, +9.7 ps after the trees, -17.6 ps after repair at global route, -16.9 ps on the routed wires before the ECO stage's repair | flow stage logs |
-| Routing | no violation | 0 from the router; 859,871 um of wire | flow stage logs |
+| Routing | no violation | 0 after detailed routing (859,871 um of wire); 105 after the flow's ECO stage | flow stage logs |
 | Sign-off, measurements, hand-off, model check | SIGNOFF PASS; each passes | not yet measured | `make signoff` |
 
 The IR analysis counts the specification's SRAM power (30 mW for the 13
@@ -170,8 +170,9 @@ Closed:
   output, and the specification and interface corrections.
 
 Open:
-- Release 1.2's sign-off: its release run had not finished `make signoff`
-  when this was written (see the top).
+- Release 1.2's sign-off: the flow's ECO stage left 105 routing violations
+  between new and untouched wires. Its new rerouting around them has not
+  run; then `make signoff` from an empty build folder is the next step.
 - Global placement of release 1.2's netlist ran to its overflow target and
   gave about 30% more half-perimeter wire length than a run on release
   1.1's RTL, whose global placement stopped on a divergence (GPL-0998) and
