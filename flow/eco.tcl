@@ -1,6 +1,6 @@
 # Engineering change on the routed database of marten_corr: the SRAM clock leaves get stronger buffers,
 # and slew, setup and hold (in both modes) are repaired on extracted parasitics; only new, resized and moved cells are placed
-# again, and only their nets are routed again.
+# again, their nets are routed globally again, and then the whole block is routed again in detail.
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
@@ -16,6 +16,11 @@ set_global_routing_layer_adjustment M4-M7 0.20
 read_spef -corner slow $stage_dir/5_route.spef
 read_spef -corner fast $stage_dir/5_route.spef
 report_stage eco_before
+
+# Nets that the repairs change lose their extracted parasitics and are estimated again from their
+# Steiner trees. Without a source named here the resizer took them at wire-load values, which hid
+# wire delay: release 1.2's run repaired to +10.1 ps and then read -15.7 ps on its extracted wires.
+est::set_parasitics_src placement
 
 # Place and master of every cell before the change
 set before [dict create]
@@ -40,7 +45,7 @@ utl::report "eco: $resized SRAM clock leaves on BUFx16f"
 
 # Slew and capacitance on extracted wires: long repair-buffer nets were over Liberty's 320 ps at SS
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 
 # Hold in shift mode too, whose input ports have no minimum delay
@@ -92,75 +97,34 @@ utl::report "eco: $changed cells new, resized or moved; $rerouted nets to route 
 global_connect
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco.rpt
 
-# The router can stop with DRT-1231 on an untouched pin that the new wires left without an access
-# point, or end with violations between new and untouched wires that its later iterations do not
-# touch. The nets of the cells within a micron of each such pin or violation then lose their wires,
-# and routing runs again. The router's messages are caught to find the pins, and kept per attempt.
-set micron [$block getDbUnitsPerMicron]
-for {set attempt 1} {1} {incr attempt} {
-    sta::redirect_string_begin
-    set failed [catch {detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set text [sta::redirect_string_end]
-    set route_log [open $stage_dir/reports/eco_route_$attempt.log w]
-    puts -nonewline $route_log $text
-    close $route_log
-
-    # Areas to clear, in database units
-    set boxes {}
-    if {$failed} {
-        foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-            set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-            if {$inst eq "NULL"} {
-                error "eco: no cell for pin $pin_name"
-            }
-            set box [$inst getBBox]
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    } else {
-        set report [open $stage_dir/reports/eco_drc.rpt]
-        set drc [read $report]
-        close $report
-        foreach {line x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $drc] {
-            lappend boxes [list [expr {int($x0 * $micron)}] [expr {int($y0 * $micron)}] \
-                [expr {int($x1 * $micron)}] [expr {int($y1 * $micron)}]]
-        }
-        if {[llength $boxes] == 0} {
-            break
-        }
+# The new wires are not routed beside the old ones: an incremental detailed route of release 1.2's change
+# stopped with DRT-1231 (an untouched pin left without access point), and once the nets there had lost
+# their wires it ended with 105 violations between new and untouched wires that 60 more iterations did not
+# clear. Every signal and clock wire is therefore taken up and the whole block routed again from the
+# global routes, the unchanged nets' guides kept from the route stage. The stage fails on any violation.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
     }
-    if {$attempt >= 4 || [llength $boxes] == 0} {
-        error "eco: detailed route left [llength $boxes] violations or failed ($message), see $stage_dir/reports/eco_route_$attempt.log"
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+        odb::dbWire_destroy $wire
+        incr cleared
     }
-
-    global_route -start_incremental
-    set cleared [dict create]
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        set x0 [expr {$x0 - $micron}]
-        set y0 [expr {$y0 - $micron}]
-        set x1 [expr {$x1 + $micron}]
-        set y1 [expr {$y1 + $micron}]
-        foreach neighbour [$block getInsts] {
-            set other [$neighbour getBBox]
-            if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
-                continue
-            }
-            foreach iterm [$neighbour getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || $net eq "" || [$net isSpecial] || [dict exists $cleared [$net getName]]} {
-                    continue
-                }
-                dict set cleared [$net getName] 1
-                set wire [$net getWire]
-                if {$wire ne "NULL" && $wire ne ""} {
-                    odb::dbWire_destroy $wire
-                }
-            }
-        }
-    }
-    utl::report "eco: attempt $attempt left [llength $boxes] pins or violations; [dict size $cleared] nets to route again"
-    global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco_$attempt.rpt
 }
+utl::report "eco: $cleared nets lose their wires and are routed again"
+write_db $stage_dir/5_eco_unrouted.odb
+file delete -force $stage_dir/reports/eco_drc.rpt
+detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+set report [open $stage_dir/reports/eco_drc.rpt]
+set violations [regexp -all {bbox = } [read $report]]
+close $report
+if {$violations > 0} {
+    error "eco: detailed route left $violations violations, see $stage_dir/reports/eco_drc.rpt"
+}
+utl::report "eco: detailed route left no violations"
+check_antennas -report_file $stage_dir/reports/eco_antennas.rpt
 
 set filler_masters {}
 foreach vt {L R SL} {
