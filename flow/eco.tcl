@@ -45,6 +45,35 @@ utl::report "eco: $resized SRAM clock leaves on BUFx16f"
 
 # Slew and capacitance on extracted wires: long repair-buffer nets were over Liberty's 320 ps at SS
 repair_design -slew_margin 10 -cap_margin 10
+# Scan flops are out of the resizer's reach (SDF* is dont-use, so that it makes none of its own). The
+# launch and capture flops of paths still short of the setup margin take the SLVT twin of their master,
+# in place: release 1.2's worst paths were 16 full adders in series behind a 93 ps clock-to-output.
+set swapped 0
+set seen [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 400 -endpoint_path_count 1 -slack_max 15] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {[dict exists $seen [$inst getName]]} {
+            continue
+        }
+        dict set seen [$inst getName] 1
+        if {[regexp {^(SDFH[A-Za-z0-9]*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base vt]} {
+            set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            if {$fast eq "NULL"} {
+                error "eco: no SLVT twin of [[$inst getMaster] getName]"
+            }
+            $inst swapMaster $fast
+            incr swapped
+        }
+    }
+}
+utl::report "eco: $swapped scan flops on paths short of the setup margin take their SLVT twin"
+report_worst_slack -max -digits 1
+
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 
