@@ -32,7 +32,8 @@ CTS_INPUTS     = $(STAGE_DIR)/place.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.t
 GRT_INPUTS     = $(STAGE_DIR)/cts.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route_global.tcl $(SDC)
 ROUTE_INPUTS   = $(STAGE_DIR)/grt.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl $(SDC)
 ECO_INPUTS     = $(STAGE_DIR)/route.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(SDC)
-FINAL_INPUTS   = $(STAGE_DIR)/eco.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract.tcl \
+ECO2_INPUTS    = $(STAGE_DIR)/eco.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco2.tcl $(SDC)
+FINAL_INPUTS   = $(STAGE_DIR)/eco2.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract.tcl \
                  $(FLOW_DIR)/final_report.tcl $(FLOW_DIR)/final_hold.tcl \
                  $(PROJECT_ROOT)/tools/handoff_setup.tcl $(SDC)
 
@@ -47,7 +48,7 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-.PHONY: synth floorplan gpl place cts grt route eco final check-floorplan FORCE
+.PHONY: synth floorplan gpl place cts grt route eco eco2 final check-floorplan FORCE
 synth: $(STAGE_DIR)/1_synth.odb
 floorplan: $(STAGE_DIR)/2_floorplan.odb
 gpl: $(STAGE_DIR)/3_1_gpl.odb
@@ -56,6 +57,7 @@ cts: $(STAGE_DIR)/4_cts.odb
 grt: $(STAGE_DIR)/5_1_grt.odb
 route: $(STAGE_DIR)/5_route.odb
 eco: $(STAGE_DIR)/5_eco.odb
+eco2: $(STAGE_DIR)/5_eco2.odb
 final: $(STAGE_DIR)/6_final.gds
 
 $(STAGE_DIR)/synth.sum: FORCE
@@ -82,7 +84,10 @@ $(STAGE_DIR)/route.sum: $(STAGE_DIR)/grt.sum FORCE
 $(STAGE_DIR)/eco.sum: $(STAGE_DIR)/route.sum FORCE
 	$(call content_sum,$(ECO_INPUTS))
 
-$(STAGE_DIR)/final.sum: $(STAGE_DIR)/eco.sum FORCE
+$(STAGE_DIR)/eco2.sum: $(STAGE_DIR)/eco.sum FORCE
+	$(call content_sum,$(ECO2_INPUTS))
+
+$(STAGE_DIR)/final.sum: $(STAGE_DIR)/eco2.sum FORCE
 	$(call content_sum,$(FINAL_INPUTS))
 
 # Synthesis
@@ -133,9 +138,16 @@ $(STAGE_DIR)/5_eco.odb: $(STAGE_DIR)/eco.sum | $(STAGE_DIR)/5_route.odb
 	/usr/bin/time -f "eco %e s %M kB" -o $(STAGE_DIR)/logs/eco.time \
 	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/eco.log $(FLOW_DIR)/eco.tcl > /dev/null
 
+# Second engineering change, on the first one's extracted wires
+$(STAGE_DIR)/5_eco2.odb: $(STAGE_DIR)/eco2.sum | $(STAGE_DIR)/5_eco.odb
+	/usr/bin/time -f "extract %e s %M kB" -o $(STAGE_DIR)/logs/extract_eco.time \
+	env EXTRACT_STAGE=5_eco $(OPENROAD_RUN) -log $(STAGE_DIR)/logs/extract_eco.log $(FLOW_DIR)/extract.tcl > /dev/null
+	/usr/bin/time -f "eco2 %e s %M kB" -o $(STAGE_DIR)/logs/eco2.time \
+	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/eco2.log $(FLOW_DIR)/eco2.tcl > /dev/null
+
 # Final database, DEF, netlist and abstract; its SPEF and timing report each from a session of their own;
 # then the GDS merged with the cells' layouts
-$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/final.sum | $(STAGE_DIR)/5_eco.odb
+$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/final.sum | $(STAGE_DIR)/5_eco2.odb
 	/usr/bin/time -f "final %e s %M kB" -o $(STAGE_DIR)/logs/final.time \
 	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final.log $(FLOW_DIR)/final.tcl > /dev/null
 	env EXTRACT_STAGE=6_final $(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final_extract.log $(FLOW_DIR)/extract.tcl > /dev/null
