@@ -12,15 +12,18 @@ Unless a section names another run, every figure below comes from the
 release run of release 1.0: ``make signoff`` in a fresh clone of commit
 ``e9206ef`` with an empty build folder (run record *Release 1.0, LAGS 40:
 the release run*). Release 1.2 is a new layout with the same floorplan,
-pins and clocks; it is not yet signed off, so its own figures (clock
-insertion, Gray buses, timing models) are not given here yet.
+pins and clocks. Its release run has not passed sign-off (run record
+*Release 1.2: the release run*), so its own figures (clock insertion, Gray
+buses, timing models) are not given here.
 
 Releases
 --------
 
 Release 1.2 is laid out from its RTL with release 1.0's floorplan, pins,
-clocks, constraints and flow scripts, so the chip connects to it as to the
-earlier releases. Every view is rebuilt, with the same names and formats.
+clocks and constraints, so the chip connects to it as to the earlier
+releases. Its flow adds a placement step and three ECO stages on the
+routed database, which add clock buffers at some far register clock pins
+of the lane trees and of ``hclk``. Every view is rebuilt, with the same names and formats.
 Release 1.1 was the same layout as release 1.0 with a functional ECO;
 release 1.2 holds that change in its RTL and seven repairs that software can
 see (*Marten-CORR interface*):

@@ -129,7 +129,7 @@ as the flow reports it (taps included).
      -
      -
      - not read
-   * - ``release_1_2``
+   * - ``release_1_2``, second and third starts
      - final views (stopped before sign-off: 105 violations after the flow's ECO stage)
      - +19.7 at placement, -17.6 at global route, -16.9 on routed wires before the ECO stage's repair
      - -86.2 on routed wires
@@ -137,3 +137,19 @@ as the flow reports it (taps included).
      - 0
      - 0 after detailed route, 105 after the ECO stage
      - not read
+   * - ``release_1_2``, fourth start
+     - GDS and sign-off run (stopped before its summary): ``slack``, ``electrical`` and ``clocks`` failed, the other checks reached passed; measurements, hand-off and model check passed
+     - -17.1 (final views, extracted)
+     - -267.9
+     - +6.7
+     - 0
+     - 0
+     - not read
+   * - ``release_1_2``, fifth start
+     - GDS and sign-off run: ``slack`` (hold) and ``electrical`` failed, the other checks passed; tree skew of two lane clocks failed; hand-off and model check passed
+     - +9.3 (final views, extracted)
+     - 0
+     - -1.2 (final views, fast corner alone)
+     - 0
+     - 0
+     - 24,517

@@ -1,12 +1,17 @@
 Release 1.2: the release run
 ============================
 
-``make signoff`` in a fresh clone placed beside the project's checkout
-(``/work/release12``), so that ``signoff``'s ``lock`` check compares the
-locked files, with an empty build folder, the flow's default of 10 threads
-and 8 cores for the ``signoff run``. It was started three times in that
-clone, each time on the stages that the last one left, since a stage reruns
-only when its inputs change by content:
+``make signoff`` in fresh clones placed beside the project's checkout, so
+that ``signoff``'s ``lock`` check compares the locked files, with the
+flow's default of 10 threads and 8 cores for the ``signoff run``. The
+first clone (``/work/release12``) started with an empty build folder; it
+was started three times, each time on the stages that the last one left,
+since a stage reruns only when its inputs change by content. The fourth
+and fifth starts ran in new clones (``/work/release12b``,
+``/work/release12c``) whose build folders received copies of the stage
+databases that the earlier starts had left and whose inputs had not
+changed; their content checksums were equal, so those stages did not run
+again.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +38,28 @@ only when its inputs change by content:
      - stopped by hand at 17:56 in the final views: the ECO stage's second
        routing attempt had ended with 105 violations, which the sign-off
        run would fail
+   * - 19:03:47
+     - ``d361971`` (the ECO stage estimates repaired nets from Steiner
+       trees, swaps scan flops to SLVT and routes the whole block again)
+     - extraction, the ECO stage, final views, then the sign-off run
+       beside the measurements, hand-off and model check
+     - the sign-off run failed three checks (``slack``, ``electrical``,
+       ``clocks``) and was stopped at 21:10, before its summary, by the
+       memory guard, at 3 GB free, while the next start ran beside it
+   * - 20:42
+     - ``3bfcb0a`` (second ECO stage)
+     - extraction and the second ECO stage, final views
+     - stopped by hand at 21:59 in the final views, once their timing
+       report had read +11.2 ps: the transition failures of the fourth
+       start were still in the database
+   * - 21:59
+     - ``a641293`` (third ECO stage)
+     - extraction and the third ECO stage, final views, then the sign-off
+       run beside the measurements, hand-off and model check; the second
+       stage's database was kept, its inputs unchanged
+     - the sign-off run failed ``slack`` (hold -1.2 ps) and
+       ``electrical`` (5 pins over 320 ps), and the own tree measurement
+       failed on the lane clocks' skew; the hand-off and model check passed
 
 First start: one FFT part torn apart
 ------------------------------------
@@ -161,7 +188,155 @@ box as it treats a pin without access point: the nets of the cells within a
 micron lose their wires and routing runs again, up to four attempts, after
 which the stage fails. On the third start's routed database, in a separate
 session, the 105 boxes gave 2,386 nets to clear; the scan over the cells
-took 9 minutes in Tcl. The rerouting itself was not run.
+took 9 minutes in Tcl. That rerouting was never run: the fourth start
+routes the whole block again instead.
+
+Fourth start: the first ECO stage routes the whole block again
+--------------------------------------------------------------
+
+The third start's final report also showed why its ECO stage had to
+change: the stage had repaired to +10.1 ps, but the final views read
+-15.7 ps on the extracted wires. The resizer had printed ``EST-0027 no
+estimated parasitics. Using wire load models.``: every net that it changed
+had lost its extracted parasitics and was then timed without wire. The
+worst path was 16 full adders in series in the FFT's part 0 (``r6_*`` to
+``r7_product``) behind a 93 ps clock-to-output of an LVT scan flop, which
+the resizer may not touch (``SDF*`` is dont-use).
+
+The ECO stage now names the Steiner trees as the estimate for changed nets,
+gives the launch and capture scan flops of paths short of the 15 ps setup
+margin their SLVT twin in place, and, after the edits, takes up every wire
+and routes the whole block again from the global routes, failing on any
+violation. Its numbers in the fourth start (clone ``/work/release12b``,
+stages through detailed routing copied from the first clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - extracted wires of ``5_route``
+     - -16.9 ps, TNS -86.2 ps
+   * - ``repair_design``
+     - 68 buffers on 46 nets over the slew limit
+   * - 31 scan flops to SLVT
+     - -1.3 ps
+   * - setup repair (5 cells to another Vt, 6 buffers)
+     - +15.3 ps (estimated)
+   * - hold repair
+     - 44 buffers in ``func``, 198 in ``shift``
+   * - detailed routing of all 125,306 nets
+     - 23 minutes, no violation, 860,383 um; no antenna violation
+   * - whole stage
+     - 2,134 s, 26.3 GB
+
+The final views read -17.1 ps and TNS -267.9 ps for ``core_clk`` at SS
+(24 endpoints), hold +6.7 ps. All failing paths but one ended in the peak
+search's ``peak_*`` registers, through a slew buffer that ``repair_design``
+had added, ``load_slew15641``, driving 122 sinks. On its extracted wires
+the NAND2 behind it took 120.5 ps; with every net estimated from Steiner
+trees the same stage took 55.7 ps and the path had +44.6 ps.
+
+The sign-off run passed every check it reached except three:
+
+- ``slack``: setup -17.1 ps at SS, the path above;
+- ``electrical``: 16 pins over the 320 ps transition limit at FF, up to
+  336.5 ps, all loads of one 65-sink net (``net9718``, driver
+  ``place9718``), whose wire to the far loads is resistive; the slow
+  corner's Liberty allows those cells more;
+- ``clocks``: 99 register clock pins over 60 ps at TT, up to 153.6 ps at
+  ``g_lane[0].u_rx.ram_wdata[11]``. Global placement had scattered some
+  of the lanes' write-side registers: lane 0's ``ram_wdata[17]`` lay at
+  x 121 um, y 3 um in ``3_1_gpl.odb`` already, against its SRAM at the
+  west edge, so a few clock leaves of the lane trees (and one of ``hclk``)
+  run over 150 um. The same leaves are in the routed database before the
+  ECO stage.
+
+It was stopped at 21:10, after 3,225 s and before its summary, by a
+memory guard that stopped it below 4 GB free (3 GB were free while the
+next start ran beside it). The measurements, hand-off and model check of
+the fourth start passed.
+
+Fifth start: two more ECO stages
+--------------------------------
+
+A second ECO stage (``flow/eco2.tcl``) reads the first one's database
+and extracted wires and repairs setup by sizing and Vt only, leaving the
+resizer's own estimate for a routed block, which takes changed nets from
+their global routes. Buffering and cloning are left out, since building a
+buffer tree from global routes stopped with ``RSZ-0074`` (a route to one
+of four pins) on this database. It then repairs hold in both modes and
+routes the block again. In the fifth start it swapped 59 scan flops to
+SLVT, resized 6 cells, added 13 hold buffers (``func``; none in
+``shift``), and routed 125,867 nets in 24 minutes without violation
+(860,410 um; stage 2,394 s, 26.5 GB). Its final views read +11.2 ps for
+``core_clk`` at SS in ``func`` and +21.4 ps in ``shift``, hold +5.7 ps
+and +7.9 ps.
+
+A third ECO stage (``flow/eco3.tcl``) mends the transitions. For each
+net with register or SRAM clock pins over 50 ps, or data pins over
+300 ps, at any corner, the far pins are gathered in groups within 20 um of
+each other, at most 24 to a group, and each group gets a buffer at its
+centre (``BUFx16f`` for clocks, ``BUFx12f`` for data). In the fifth start
+it found 182 clock pins on 17 nets (47 buffers) and 176 data pins on 6
+nets (15 buffers); timing repair after them resized 5 cells and added 60
+and 7 hold buffers, and the block was routed again.
+
+The third stage ran 2,530 s (26.5 GB; routing 24 minutes, no violation,
+860,861 um, no antenna violation). The fifth start's final views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's final reports)
+     - Result
+   * - ``core_clk`` setup at SS, ``func`` / ``shift``
+     - +9.3 ps / +20.6 ps; lane clocks +22.8 ps and more
+   * - hold at FF, the fast corner loaded alone
+     - -1.2 ps in ``func``: ``g_lane[0].u_rx.ram_wdata[38]`` to
+       ``u_rx0_rst.u_sync.stage1`` (its scan input), captured behind one
+       of the new clock buffers (``clock_slew15988``, 70 ps)
+   * - transition over Liberty's 320 ps
+     - 5 pins: the inputs of two of the new data buffers (335.9 ps and
+       331.0 ps, each placed at a single far pin of the east edge's net
+       ``_004720_``), ``u_doppler.u_fft.even_x[261]`` D (331.7 ps), one
+       gate output (327.7 ps) and one flop output (320.5 ps)
+
+So the third stage cleared the 65-sink net (``net9718`` now drives a
+buffer for 24 of its far pins), but a buffer at a single far pin leaves the
+resistive wire in front of it, and its hold repair, on estimated wires,
+left one endpoint 1.2 ps short.
+
+.. image:: release_1_2.png
+
+Flip-flops coloured by unit, SRAMs hatched (``make picture`` on the fifth
+start's ``6_final.odb``).
+
+The fifth start's sign-off run (``signoff run -j 8 --record``) failed:
+
+- ``slack``: hold -1.2 ps at FF in ``func`` and ``shift``, the one path
+  above (1 of 38,674 endpoints); setup passed;
+- ``electrical``: the 5 pins above, over 320 ps at SS (up to 335.9 ps at
+  ``data_slew16020/A``);
+- every other check that the run reports passed, ``clocks`` among them:
+  the third stage's clock buffers cleared the clock transitions.
+  ``ir`` read 1.27% static drop on ``VDD`` and 1.28% on ``VSS`` (limit
+  2%).
+
+These lines are the run's own report lines up to ``ir`` (3,777 s). The
+run was still busy after them (its python process alone, for its last
+items), and its summary line and ``--record`` row were not awaited before
+this record was written.
+
+Beside it, the measurements failed on the lane trees: ``rx0_clk`` 94.0 ps
+and ``rx1_clk`` 99.1 ps of skew at SS (81.3 and 83.3 ps at FF), against
+80 ps, since the third stage's clock buffers delay the far sinks by up to
+about 70 ps; insertion stayed within 350 ps (``core_clk`` 339.7 ps at SS).
+The Gray buses, SLVT share (8.7%), utilization (49.9% at the floorplan,
+51.4% final), reset simulation (6 of 6) and scan shift (16 chains) passed.
+The hand-off passed (the abstract routed all 371 pins in a trial top), and
+the model check passed all four views within 2 ps.
+
 
 Global placement
 ----------------
@@ -184,8 +359,12 @@ looked for; their logs are not kept.
 Not checked
 -----------
 
-- The sign-off run, the own measurements, the hand-off and the model check
-  of release 1.2: the run was stopped before them.
-- The ECO stage's rerouting around the violations, and its time, since the
-  session ended first.
+- A release run from an empty build folder of the final commit: the fourth
+  and fifth starts took copies of the earlier starts' stage databases.
+- The fourth start's sign-off checks that had not reported when it was
+  stopped, and its summary.
+- Why global placement scattered the lanes' write-side registers and
+  spread the wire length; only its result was read.
+- A fourth ECO pass for the fifth start's hold, transition and lane-skew
+  misses: not run.
 

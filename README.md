@@ -13,15 +13,17 @@ AXI4-Stream port; registers and the code memory are on AHB-Lite.
 The block is flat, in ASAP7, with a 1.2 GHz core clock, 13 SRAM macros and
 about 123,000 cells (synthesized) at `LAGS` = 40.
 
-![Placed layout of release 1.2's first start, flip-flops coloured by unit](runs/release_1_2_place_first.png)
+![Routed layout of release 1.2 (release run, fifth start), flip-flops coloured by unit](runs/release_1_2.png)
 
 **Release 1.2 is not signed off.** Its RTL (seven repairs on release 1.1)
-passes the bench, coverage and mutants. Its release run, `make signoff` in
-a clone beside the checkout, routed the design, but the flow's ECO stage
-left 105 routing violations around its new buffers, and the run was
-stopped before the sign-off run. The ECO stage now routes again around
-such violations; that was not run yet (run record *Release 1.2: the release
-run*). Releases 1.0 and 1.1 stay signed off.
+passes the bench, coverage and mutants. Its release run (run record
+*Release 1.2: the release run*, fifth start, commit `a641293`) routed the
+design without violation through three ECO stages and reached the
+sign-off run, which failed two checks: `slack` (hold -1.2 ps at one path) and `electrical` (5 pins over the 320 ps transition limit, up to 335.9 ps); the own tree measurement failed
+too (lane clocks `rx0_clk` and `rx1_clk` at 94.0 and 99.1 ps of skew at SS
+against 80 ps). Setup is met (+9.3 ps at SS on the extracted wires). Releases
+1.0 and 1.1 stay signed off, and the chip's figures in *Marten-CORR
+integration notes* are still release 1.0's.
 
 Earlier releases: release 1.0 is commit `e9206ef` (run record *Release
 1.0, LAGS 40: the release run*). Release 1.1 is commit `3706a08`, the
@@ -33,8 +35,14 @@ in `eco/` and run at commit `81a19ac`, the last whose sources are release
 ## Release 1.2
 
 Release 1.2 is a new layout from the RTL, with the same floorplan, pins,
-clocks and flow scripts as release 1.0. Its RTL is release 1.1's with seven
+clocks and constraints as release 1.0. Its RTL is release 1.1's with seven
 repairs (run record *Release 1.2: seven repairs and the reset simulation*).
+Its flow adds a placement step that gathers the cones of failing endpoints,
+and three ECO stages on the routed database: the first repairs slew, setup
+and hold on the extracted wires, the second repairs what the first one's
+estimates missed, and the third buffers the far sinks of nets over their
+transition limits. Each ECO stage then routes the whole block again (run
+record *Release 1.2: the release run*).
 
 For software:
 - A summary that arrives while the waiting summary is being written into
@@ -54,18 +62,20 @@ For software:
   `CODE_STEP` resets to 40 (`LAGS`).
 
 For the chip: ports, pins, outline, macros, clocks and constraints are as
-in release 1.0. Every hand-off view is rebuilt; the figures that the chip
-uses (clock insertion, Gray buses, timing models) are in *Marten-CORR
-integration notes* and below.
+in release 1.0. Every hand-off view is rebuilt by `make signoff`; the
+figures that the chip uses (clock insertion, Gray buses, timing models) in
+*Marten-CORR integration notes* stay release 1.0's until release 1.2 is
+signed off.
 
 ## Targets and results
 
 The bench, coverage and mutant figures come from `signoff run --only
 lock,design,bench,coverage,mutants` on commit `00ce32b` (RTL and bench as
-in `3f5bb78`); the flow figures from the release run's stage logs (run
-record *Release 1.2: the release run*). Targets that only the finished run
-measures are marked not yet measured; release 1.1's figures for them are in
-its run record.
+in `3f5bb78` and in `a641293`); the release run's sign-off run passed
+bench, coverage and mutants again. The layout figures come from the
+release run's fifth start at commit `a641293`: its final reports, its
+`signoff run` and its measurements (run record *Release 1.2: the release
+run*).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -77,10 +87,16 @@ its run record.
 | Coverage | 90% of lines and branches | 99.18% lines, 98.12% branches | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff` mutants |
 | Reset simulation | no unknown control output | 6 of 6 judged outputs: `hreadyout`, `hresp`, `det_tvalid` and `det_tlast` from reset through one dwell, `hrdata` at the end of every read, `det_tdata` in every stream beat; `scan_out` not judged, since the RTL ties it to 0 | `tools/reset_sim` |
-| Clock-domain crossings | every crossing under an entry | 148 crossings on the synthesized netlist | `signoff` crossings (synthesized netlist only) |
-| Setup, `core_clk` at SS | 0 | +19.7 ps at placement, +9.7 ps after the trees, -17.6 ps after repair at global route, -16.9 ps on the routed wires before the ECO stage's repair | flow stage logs |
-| Routing | no violation | 0 after detailed routing (859,871 um of wire); 105 after the flow's ECO stage | flow stage logs |
-| Sign-off, measurements, hand-off, model check | SIGNOFF PASS; each passes | not yet measured | `make signoff` |
+| Clock-domain crossings | every crossing under an entry | 148 crossings on the routed netlist, each under an entry | `signoff` crossings |
+| Setup, `core_clk` at SS | 0 | +9.3 ps in `func`, +20.6 ps in `shift` (final views, extracted wires) | release run, fifth start |
+| Hold at FF | 0 | -1.2 ps in `func` at one lane-0 scan path behind a clock buffer of the third ECO stage (final views, fast corner alone) | release run, fifth start |
+| Transition | Liberty's 320 ps | 5 pins over, up to 335.9 ps (final views) | release run, fifth start |
+| Clock trees at SS | insertion at most 350 ps, skew at most 80 ps | `core_clk` 339.7 ps, 56.5 ps; `rx0_clk` 256.9 ps, 94.0 ps; `rx1_clk` 257.8 ps, 99.1 ps (fail); `rx2_clk`, `rx3_clk`, `hclk` within | `make measure`, fifth start |
+| SLVT share; utilization | at most 28%; 45 to 55% at the floorplan | 8.7%; 49.9% at the floorplan, 51.4% final | `make measure`, fifth start |
+| Routing | no violation | 0 after each of the three ECO stages' routing (860,861 um of wire) | release run, fifth start |
+| Sign-off | SIGNOFF PASS | FAIL: `slack` (hold -1.2 ps, 1 of 38,674 endpoints), `electrical` (5 pins, up to 335.9 ps at SS); the other checks passed, `clocks`, `drc`, `lvs`, `crossings`, `mutants` and `gatesim` among them; `ir` 1.27% and 1.28% static drop (limit 2%); the run's summary line was not awaited | `signoff run`, fifth start |
+| Other own measurements, hand-off, model check | each passes | trees fail (lane skew above); Gray buses, SLVT share, utilization, reset simulation (6 of 6), scan shift (16 chains), hand-off and model check (4 views within 2 ps) pass | `make signoff`, fifth start |
+
 
 The IR analysis counts the specification's SRAM power (30 mW for the 13
 macros) on top of the power the kit's Liberty gives them, so it is
@@ -155,7 +171,7 @@ Closed:
   Each of release 1.2's repairs has a check that fails on the RTL without
   it.
 - The flow from synthesis to GDS, each stage saving its database
-  (`flow/`), with a scripted ECO stage for hold on the routed database.
+  (`flow/`), with three scripted ECO stages on the routed database.
 - Static IR drop, hold buffers and the final stage's timing reports (run
   records *Power grid for the IR drop, LAGS 40: where the drop sits* and
   *Hold buffers, LAGS 40: where the tree stage's 13,311 came from*).
@@ -170,19 +186,33 @@ Closed:
   output, and the specification and interface corrections.
 
 Open:
-- Release 1.2's sign-off: the flow's ECO stage left 105 routing violations
-  between new and untouched wires. Its new rerouting around them has not
-  run; then `make signoff` from an empty build folder is the next step.
+- Release 1.2's sign-off. The release run's fifth start failed the
+  sign-off run's `slack` (hold -1.2 ps) and `electrical` (5 pins) and
+  the own lane-tree skew (94.0 and 99.1 ps against 80). The way on, from
+  the fifth start's reports: mend the lane registers' placement itself
+  (below), or, on this database, a fourth ECO pass that repairs hold with
+  more margin behind the new clock buffers, balances the lane trees'
+  other sinks against the new buffers, and buffers the east-edge data
+  pins halfway along their wire rather than at the pin, then `make
+  signoff` again.
 - Global placement of release 1.2's netlist ran to its overflow target and
   gave about 30% more half-perimeter wire length than a run on release
   1.1's RTL, whose global placement stopped on a divergence (GPL-0998) and
-  kept a more compact snapshot (run record *Release 1.2: the release run*). It tore one FFT part apart,
-  which the placement step that gathers failing cones mended; the wire
-  length itself was not looked into.
-- The release run reused its own first start's synthesis, floorplan and
-  global placement, whose inputs did not change, after the placement step
-  was added; no release run from an empty build folder has been made of
-  the final commit.
+  kept a more compact snapshot (run record *Release 1.2: the release
+  run*). It tore one FFT part apart, which the placement step that gathers
+  failing cones mended, and it scattered some of the lanes' write-side
+  registers over the die (lane 0's `ram_wdata[17]` at x 121 um, y 3 um,
+  against its SRAM at the west edge), which the third ECO stage only
+  buffers. The cause in global placement was not looked into.
+- Each ECO stage estimates the nets that it changes (Steiner trees, or
+  global routes) and then routes the whole block again, so its result is
+  known only from the next extraction: the first stage's +15.3 ps became
+  -17.1 ps, the second's +15.9 ps +11.2 ps, the third's +15.5 ps +9.3 ps,
+  and a hold margin of 10 ps ended at -1.2 ps on one path.
+- The release run reused, through copies in new clones, the stage
+  databases of its earlier starts whose inputs had not changed by content;
+  no release run from an empty build folder has been made of the final
+  commit.
 - The specification's marker rule names usable lanes, but the RTL also
   drops the marker of a late word from a usable lane (read in the RTL, not
   simulated); the rule does not say so.
@@ -205,7 +235,7 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make cases` | regenerates `tests/cases/` from the model (generated files) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make lint` | Verilator lint of the RTL |
-| `make synth floorplan gpl place cts grt route eco final` | the flow stages, each saving its database under `build/flow/lags40/`; `make final` runs them all |
+| `make synth floorplan gpl place cts grt route eco eco2 eco3 final` | the flow stages, each saving its database under `build/flow/lags40/`; `make final` runs them all |
 | `make measure` | the own measurements on `build/flow/lags40/6_final.odb`, or on `DB=...` (trees, Gray buses, SLVT share, utilization, reset and scan simulations) |
 | `make -j 4 handoff` | the hand-off views in `build/handoff/` from the routed database (database, GDS, DEF, netlist, LEF, SPEF, Liberty and SDC per mode and corner, Gray-bus and lane-latency tables, manifest), and the abstract's routing in a trial top |
 | `make -j 4 model-check` | each Liberty model against the flat routed block, within 2 ps |
