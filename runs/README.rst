@@ -146,7 +146,7 @@ as the flow reports it (taps included).
      - 0
      - not read
    * - ``release_1_2``, fifth start
-     - GDS and sign-off run: ``slack`` (hold) and ``electrical`` failed, the other checks passed; tree skew of two lane clocks failed; hand-off and model check passed
+     - GDS and sign-off run: SIGNOFF FAIL on ``slack`` (hold), ``electrical`` and ``faults``, 26 checks passed; tree skew of two lane clocks failed; hand-off and model check passed
      - +9.3 (final views, extracted)
      - 0
      - -1.2 (final views, fast corner alone)

@@ -323,10 +323,12 @@ The fifth start's sign-off run (``signoff run -j 8 --record``) failed:
   ``ir`` read 1.27% static drop on ``VDD`` and 1.28% on ``VSS`` (limit
   2%).
 
-These lines are the run's own report lines up to ``ir`` (3,777 s). The
-run was still busy after them (its python process alone, for its last
-items), and its summary line and ``--record`` row were not awaited before
-this record was written.
+The run ended ``SIGNOFF FAIL marten_corr (not signed off): 26 passed;
+failed: slack, electrical, faults``. The third failure is the planted
+fault ``gray_first_stage_moved``: on this database the command with the
+fault exited 0 and did not print ``FAIL lane 0 write pointer``, so the
+Gray-bus check was not seen to fail on that fault here; why was not
+looked into. Its figures are in ``runs/signoff.csv`` (``--record``).
 
 Beside it, the measurements failed on the lane trees: ``rx0_clk`` 94.0 ps
 and ``rx1_clk`` 99.1 ps of skew at SS (81.3 and 83.3 ps at FF), against

@@ -19,7 +19,7 @@ about 123,000 cells (synthesized) at `LAGS` = 40.
 passes the bench, coverage and mutants. Its release run (run record
 *Release 1.2: the release run*, fifth start, commit `a641293`) routed the
 design without violation through three ECO stages and reached the
-sign-off run, which failed two checks: `slack` (hold -1.2 ps at one path) and `electrical` (5 pins over the 320 ps transition limit, up to 335.9 ps); the own tree measurement failed
+sign-off run, which ended SIGNOFF FAIL on three checks: `slack` (hold -1.2 ps at one path), `electrical` (5 pins over the 320 ps transition limit, up to 335.9 ps) and `faults` (the planted fault that moves a Gray bus's first stage was not caught on this database); the own tree measurement failed
 too (lane clocks `rx0_clk` and `rx1_clk` at 94.0 and 99.1 ps of skew at SS
 against 80 ps). Setup is met (+9.3 ps at SS on the extracted wires). Releases
 1.0 and 1.1 stay signed off, and the chip's figures in *Marten-CORR
@@ -94,7 +94,7 @@ run*).
 | Clock trees at SS | insertion at most 350 ps, skew at most 80 ps | `core_clk` 339.7 ps, 56.5 ps; `rx0_clk` 256.9 ps, 94.0 ps; `rx1_clk` 257.8 ps, 99.1 ps (fail); `rx2_clk`, `rx3_clk`, `hclk` within | `make measure`, fifth start |
 | SLVT share; utilization | at most 28%; 45 to 55% at the floorplan | 8.7%; 49.9% at the floorplan, 51.4% final | `make measure`, fifth start |
 | Routing | no violation | 0 after each of the three ECO stages' routing (860,861 um of wire) | release run, fifth start |
-| Sign-off | SIGNOFF PASS | FAIL: `slack` (hold -1.2 ps, 1 of 38,674 endpoints), `electrical` (5 pins, up to 335.9 ps at SS); the other checks passed, `clocks`, `drc`, `lvs`, `crossings`, `mutants` and `gatesim` among them; `ir` 1.27% and 1.28% static drop (limit 2%); the run's summary line was not awaited | `signoff run`, fifth start |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed: failed `slack` (hold -1.2 ps, 1 of 38,674 endpoints), `electrical` (5 pins, up to 335.9 ps at SS) and `faults` (`gray_first_stage_moved` not caught); `clocks`, `drc`, `lvs`, `crossings`, `mutants`, `gatesim` and `ir` (1.27% and 1.28% static drop, limit 2%) among those passed | `signoff run`, fifth start |
 | Other own measurements, hand-off, model check | each passes | trees fail (lane skew above); Gray buses, SLVT share, utilization, reset simulation (6 of 6), scan shift (16 chains), hand-off and model check (4 views within 2 ps) pass | `make signoff`, fifth start |
 
 
@@ -187,8 +187,10 @@ Closed:
 
 Open:
 - Release 1.2's sign-off. The release run's fifth start failed the
-  sign-off run's `slack` (hold -1.2 ps) and `electrical` (5 pins) and
-  the own lane-tree skew (94.0 and 99.1 ps against 80). The way on, from
+  sign-off run's `slack` (hold -1.2 ps), `electrical` (5 pins) and
+  `faults` (the Gray-bus fault `gray_first_stage_moved` not caught on
+  this database, not looked into) and the own lane-tree skew (94.0 and
+  99.1 ps against 80). The way on, from
   the fifth start's reports: mend the lane registers' placement itself
   (below), or, on this database, a fourth ECO pass that repairs hold with
   more margin behind the new clock buffers, balances the lane trees'
