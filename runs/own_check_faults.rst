@@ -90,7 +90,7 @@ their database, so it was copied there unchanged.
      - ``FAIL core_clk SS: 18164 sinks, insertion mean 296.8 max 378.5 ps (limit 350), skew 99.1 ps (limit 80)``
      - 556 s
    * - Gray buses
-     - first synchronizer flop of lane 0 write pointer bit 3 moved 130 um east (``gray_sync_moved.sh``)
+     - first synchronizer flop of lane 0 write pointer bit 3 moved 130 um east (``gray_sync_moved.sh`` in its first form; see *The Gray-bus fault on release 1.2* below)
      - ``make measure-gray DB=F/6_final.odb``
      - ``FAIL lane 0 write pointer: 6 bits, spread 190.1 ps (limit 150), delay 281.1 ps (limit 700)``
      - 251 s
@@ -143,6 +143,23 @@ caught with the same failure line as above, once for the four quick ones
 (``PASS faults 4 of 4 items passed, 151 s``, two at a time) and once for
 the five slow ones (``PASS faults 5 of 5 items passed, 1767 s``, three at a
 time, at the make files' default of four threads).
+
+The Gray-bus fault on release 1.2
+---------------------------------
+
+On release 1.2's layout (release run, fifth start, commit ``a641293``)
+the sign-off run's ``faults`` check failed on ``gray_first_stage_moved``:
+with the flop moved 130 um east the command printed ``PASS lane 0 write
+pointer: 6 bits, spread 78.6 ps (limit 150), delay 197.6 ps (limit
+700)`` and exited 0. There the move took the flop from 64 um to 92 um of
+the gate that drives its D pin (``_118551_``), which kept the spread within
+the limit, so the check was right and the fault too small for that layout. ``tests/faults/gray_sync_moved.sh``
+now moves the flop to the corner of the core farthest from the cell that
+drives its D pin, 10 um inside the core. On a copy of the fifth start's
+``6_final.odb`` it moved the flop 388 um from its driver and
+``make measure-gray DB=build/tmpfault/6_final.odb`` printed ``FAIL lane 0
+write pointer: 6 bits, spread 568.4 ps (limit 150), delay 687.4 ps (limit
+700)``, and make stopped on the error (exit 2; fault and check together about 4.5 minutes).
 
 Faults that were not caught
 ---------------------------
