@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage $stage_dir/5_eco4.odb
+load_stage $stage_dir/5_eco5.odb
 
 # Verilog keeps nets and cells apart by name: each SRAM clock leaf's net was named after its buffer
 foreach net [[ord::get_db_block] getNets] {

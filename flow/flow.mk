@@ -35,7 +35,8 @@ ECO_INPUTS     = $(STAGE_DIR)/route.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extra
 ECO2_INPUTS    = $(STAGE_DIR)/eco.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco2.tcl $(SDC)
 ECO3_INPUTS    = $(STAGE_DIR)/eco2.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco3.tcl $(SDC)
 ECO4_INPUTS    = $(STAGE_DIR)/eco3.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco4.tcl $(SDC)
-FINAL_INPUTS   = $(STAGE_DIR)/eco4.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract.tcl \
+ECO5_INPUTS    = $(STAGE_DIR)/eco4.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco5.tcl $(SDC)
+FINAL_INPUTS   = $(STAGE_DIR)/eco5.sum $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract.tcl \
                  $(FLOW_DIR)/final_report.tcl $(FLOW_DIR)/final_hold.tcl \
                  $(PROJECT_ROOT)/tools/handoff_setup.tcl $(SDC)
 
@@ -50,7 +51,7 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-.PHONY: synth floorplan gpl place cts grt route eco eco2 eco3 eco4 final check-floorplan FORCE
+.PHONY: synth floorplan gpl place cts grt route eco eco2 eco3 eco4 eco5 final check-floorplan FORCE
 synth: $(STAGE_DIR)/1_synth.odb
 floorplan: $(STAGE_DIR)/2_floorplan.odb
 gpl: $(STAGE_DIR)/3_1_gpl.odb
@@ -62,6 +63,7 @@ eco: $(STAGE_DIR)/5_eco.odb
 eco2: $(STAGE_DIR)/5_eco2.odb
 eco3: $(STAGE_DIR)/5_eco3.odb
 eco4: $(STAGE_DIR)/5_eco4.odb
+eco5: $(STAGE_DIR)/5_eco5.odb
 final: $(STAGE_DIR)/6_final.gds
 
 $(STAGE_DIR)/synth.sum: FORCE
@@ -97,7 +99,10 @@ $(STAGE_DIR)/eco3.sum: $(STAGE_DIR)/eco2.sum FORCE
 $(STAGE_DIR)/eco4.sum: $(STAGE_DIR)/eco3.sum FORCE
 	$(call content_sum,$(ECO4_INPUTS))
 
-$(STAGE_DIR)/final.sum: $(STAGE_DIR)/eco4.sum FORCE
+$(STAGE_DIR)/eco5.sum: $(STAGE_DIR)/eco4.sum FORCE
+	$(call content_sum,$(ECO5_INPUTS))
+
+$(STAGE_DIR)/final.sum: $(STAGE_DIR)/eco5.sum FORCE
 	$(call content_sum,$(FINAL_INPUTS))
 
 # Synthesis
@@ -169,9 +174,16 @@ $(STAGE_DIR)/5_eco4.odb: $(STAGE_DIR)/eco4.sum | $(STAGE_DIR)/5_eco3.odb
 	/usr/bin/time -f "eco4 %e s %M kB" -o $(STAGE_DIR)/logs/eco4.time \
 	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/eco4.log $(FLOW_DIR)/eco4.tcl > /dev/null
 
+# Fifth engineering change, threshold voltage only, on the fourth one's extracted wires
+$(STAGE_DIR)/5_eco5.odb: $(STAGE_DIR)/eco5.sum | $(STAGE_DIR)/5_eco4.odb
+	/usr/bin/time -f "extract %e s %M kB" -o $(STAGE_DIR)/logs/extract_eco4.time \
+	env EXTRACT_STAGE=5_eco4 $(OPENROAD_RUN) -log $(STAGE_DIR)/logs/extract_eco4.log $(FLOW_DIR)/extract.tcl > /dev/null
+	/usr/bin/time -f "eco5 %e s %M kB" -o $(STAGE_DIR)/logs/eco5.time \
+	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/eco5.log $(FLOW_DIR)/eco5.tcl > /dev/null
+
 # Final database, DEF, netlist and abstract; its SPEF and timing report each from a session of their own;
 # then the GDS merged with the cells' layouts
-$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/final.sum | $(STAGE_DIR)/5_eco4.odb
+$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/final.sum | $(STAGE_DIR)/5_eco5.odb
 	/usr/bin/time -f "final %e s %M kB" -o $(STAGE_DIR)/logs/final.time \
 	$(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final.log $(FLOW_DIR)/final.tcl > /dev/null
 	env EXTRACT_STAGE=6_final $(OPENROAD_RUN) -log $(STAGE_DIR)/logs/final_extract.log $(FLOW_DIR)/extract.tcl > /dev/null

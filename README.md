@@ -237,7 +237,7 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make cases` | regenerates `tests/cases/` from the model (generated files) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make lint` | Verilator lint of the RTL |
-| `make synth floorplan gpl place cts grt route eco eco2 eco3 eco4 final` | the flow stages, each saving its database under `build/flow/lags40/`; `make final` runs them all |
+| `make synth floorplan gpl place cts grt route eco eco2 eco3 eco4 eco5 final` | the flow stages, each saving its database under `build/flow/lags40/`; `make final` runs them all |
 | `make measure` | the own measurements on `build/flow/lags40/6_final.odb`, or on `DB=...` (trees, Gray buses, SLVT share, utilization, reset and scan simulations) |
 | `make -j 4 handoff` | the hand-off views in `build/handoff/` from the routed database (database, GDS, DEF, netlist, LEF, SPEF, Liberty and SDC per mode and corner, Gray-bus and lane-latency tables, manifest), and the abstract's routing in a trial top |
 | `make -j 4 model-check` | each Liberty model against the flat routed block, within 2 ps |
