@@ -9,21 +9,22 @@ the ports and registers is specified in *Marten-CORR interface*, and the
 behaviour behind them in *Marten-CORR specification*.
 
 Unless a section names another run, every figure below comes from the
-release run of release 1.0: ``make signoff`` in a fresh clone of commit
-``e9206ef`` with an empty build folder (run record *Release 1.0, LAGS 40:
-the release run*). Release 1.2 is a new layout with the same floorplan,
-pins and clocks. Its release run has not passed sign-off (run record
-*Release 1.2: the release run*), so its own figures (clock insertion, Gray
-buses, timing models) are not given here.
+release run of release 1.2, its sixth start: ``make signoff`` in a clone of
+commit ``df43207`` whose build folder held the earlier starts' stage
+databases (run record *Release 1.2: the release run*). Release 1.2 is a
+new layout with release 1.0's floorplan, pins and clocks.
 
 Releases
 --------
 
 Release 1.2 is laid out from its RTL with release 1.0's floorplan, pins,
 clocks and constraints, so the chip connects to it as to the earlier
-releases. Its flow adds a placement step and three ECO stages on the
+releases. Its flow adds a placement step and five ECO stages on the
 routed database, which add clock buffers at some far register clock pins
-of the lane trees and of ``hclk``. Every view is rebuilt, with the same names and formats.
+of the lane trees and of ``hclk``. Some lane registers lie far from their
+lane, so the lane clocks' insertion is larger than in release 1.0 (up to
+221 ps at SS, against 111 ps), and so are the budget references below.
+Every view is rebuilt, with the same names and formats.
 Release 1.1 was the same layout as release 1.0 with a functional ECO;
 release 1.2 holds that change in its RTL and seven repairs that software can
 see (*Marten-CORR interface*):
@@ -121,7 +122,7 @@ Clocks
      - Sinks
    * - ``core_clk``
      - 0.833 ns
-     - 18,151 flip-flops, the code SRAM, the period buffer and the elastic buffers' read ports
+     - 18,269 flip-flops, the code SRAM, the period buffer and the elastic buffers' read ports
    * - ``rx0_clk`` to ``rx3_clk``
      - 3.333 ns
      - 97 flip-flops each and one elastic buffer's write port
@@ -145,18 +146,18 @@ into the head of each hand-off SDC of the release run.
                       Registers                     SRAM pins             Budget
 Clock         Corner  mean       max        Skew    mean       max        reference
 ============  ======  =========  =========  ======  =========  =========  =============
-``core_clk``  SS      296.7      322.2      42.9    301.9      308.7      246.8 / 234.3
-``core_clk``  FF      196.6      217.6      33.9    204.8      212.3      174.7 / 166.9
-``rx0_clk``   SS      69.5       71.5       15.6    84.0       84.0       52.2 / 49.2
-``rx0_clk``   FF      45.5       47.7       8.3     52.6       52.6       37.3 / 35.4
-``rx1_clk``   SS      84.7       87.3       20.0    100.9      100.9      59.6 / 56.1
-``rx1_clk``   FF      54.7       57.5       12.3    63.4       63.4       43.8 / 41.6
-``rx2_clk``   SS      91.2       97.7       23.9    110.8      110.8      66.2 / 62.1
-``rx2_clk``   FF      61.4       68.3       15.2    72.5       72.5       50.7 / 47.6
-``rx3_clk``   SS      75.7       80.2       15.4    87.6       87.6       56.5 / 53.0
-``rx3_clk``   FF      50.1       54.6       8.0     54.6       54.6       41.2 / 39.0
-``hclk``      SS      126.2      132.2      10.9                          88.0 / 83.5
-``hclk``      FF      80.0       85.5       10.2                          64.0 / 61.1
+``core_clk``  SS      304.7      338.7      55.4    310.3      320.9      256.4 / 240.3
+``core_clk``  FF      201.6      233.1      48.1    212.8      222.7      180.8 / 170.1
+``rx0_clk``   SS      195.4      221.2      65.4    196.7      196.7      136.9 / 131.6
+``rx0_clk``   FF      132.4      152.7      52.6    128.3      128.3      106.7 / 101.1
+``rx1_clk``   SS      194.7      216.1      60.4    190.7      190.7      140.6 / 134.2
+``rx1_clk``   FF      129.8      148.5      50.7    123.6      123.6      107.3 / 102.4
+``rx2_clk``   SS      167.3      199.5      47.8    177.4      177.4      120.5 / 115.1
+``rx2_clk``   FF      113.6      138.2      38.0    117.5      117.5      95.0 / 90.9
+``rx3_clk``   SS      81.9       84.8       20.7    97.2       97.2       58.4 / 54.5
+``rx3_clk``   FF      53.3       56.2       12.5    60.4       60.4       42.6 / 40.1
+``hclk``      SS      160.5      190.4      50.1                          123.7 / 116.9
+``hclk``      FF      110.8      132.3      41.1                          95.1 / 89.9
 ============  ======  =========  =========  ======  =========  =========  =============
 
 Times are in ps. ``core_clk`` has 13 SRAM clock pins and each lane clock one,
@@ -257,7 +258,7 @@ Clock-domain crossings
 All crossings are inside the block, and the chip adds no constraint for them.
 Each foreign bit enters a two-flop synchronizer, except a payload that is held
 stable under a synchronized qualifier. The sign-off crossing check of the
-release run counted 144 crossings, each under an entry of the sign-off
+release run counted 148 crossings, each under an entry of the sign-off
 configuration.
 
 .. list-table::
@@ -268,7 +269,7 @@ configuration.
      - Crossings
    * - synchronizer
      - Gray write and read pointers of the four lanes, lane overrun and slip toggles, lane reset state, aligned flag and write enable, register-link request and acknowledge, core reset state
-     - 63
+     - 67
    * - reset (``func``)
      - ``core_rst_n``, ``rx0_rst_n`` to ``rx3_rst_n``
      - 5
@@ -299,17 +300,17 @@ spread between bits and 700 ps of delay.
      - Spread (ps)
      - Delay (ps)
    * - lane 0 write pointer, read pointer
-     - 4.6, 3.2
-     - 93.7, 86.0
+     - 28.3, 40.7
+     - 162.3, 138.8
    * - lane 1 write pointer, read pointer
-     - 3.8, 15.9
-     - 92.0, 100.7
+     - 66.8, 46.3
+     - 181.4, 189.7
    * - lane 2 write pointer, read pointer
-     - 56.9, 4.5
-     - 142.4, 87.2
+     - 84.1, 71.4
+     - 206.4, 187.1
    * - lane 3 write pointer, read pointer
-     - 5.4, 41.6
-     - 93.5, 172.7
+     - 10.9, 33.6
+     - 99.5, 192.0
 
 Scan
 ----
@@ -318,7 +319,7 @@ The block has 16 scan chains of ``SDFH`` flip-flops. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and shifts on one clock only, so no lockup
 latch is needed. Shift mode holds ``scan_en`` and ``test_mode`` high, which
 also opens every clock gate, and runs every clock at 10 ns (100 MHz). The
-longest chain therefore loads in 16.8 us. ``SDFH`` has only an inverted
+longest chain therefore loads in 16.9 us. ``SDFH`` has only an inverted
 output, so a bit is inverted once per flip-flop and leaves a chain of odd
 length inverted. The SRAMs are not on the chains. In ``func`` both
 ``scan_en`` and ``test_mode`` must be held low.
@@ -331,10 +332,10 @@ length inverted. The SRAMs are not on the chains. In ``func`` both
      - Length (flip-flops)
    * - 0
      - ``core_clk``
-     - 1,681
+     - 1,686
    * - 1 to 10
      - ``core_clk``
-     - 1,646 to 1,648
+     - 1,657 to 1,668
    * - 11 to 14
      - ``rx0_clk`` to ``rx3_clk``
      - 97 each
@@ -468,17 +469,18 @@ drop.
      - Worst drop
      - Where
    * - ``VDD``
-     - 1.00% (6.97 mV)
-     - lane-3 elastic buffer, west edge
+     - 1.27% (8.90 mV)
+     - a ``core_clk`` buffer (``clkbuf_5_31__f_core_clk_regs``, x 216.2, y 146.6 um) beside the west-most north period-buffer SRAM
    * - ``VSS``
-     - 0.89% (6.20 mV)
-     - lane-2 elastic buffer, west edge
+     - 1.28% (8.94 mV)
+     - the same buffer
 
-The analysis counts 126 mW, of which 77 mW is in the SRAMs. It adds the
-specification's SRAM power (3 mW per period-buffer SRAM, 2 mW for the code
-SRAM and 1 mW per elastic buffer, 30 mW in all) to the power that the kit's
-Liberty gives the SRAMs at the workload. It is therefore pessimistic, since
-it counts about 77 mW of SRAM power against the specification's 30 mW.
+The analysis counts 127 mW. It adds the specification's SRAM power (3 mW
+per period-buffer SRAM, 2 mW for the code SRAM and 1 mW per elastic
+buffer, 30 mW in all) to the power that the kit's Liberty gives the SRAMs
+at the workload. It is therefore pessimistic in the SRAMs: release 1.0's
+analysis put 77 mW of its 126 mW there, against the specification's 30 mW;
+release 1.2's SRAM share was not read.
 
 The chip grid's drop down to the M8 pins adds to the block's own drop, so the
 chip's budget must hold both.
@@ -533,19 +535,19 @@ over the four views, in the release run:
      -
    * - AHB-Lite
      - 0.7 ps
-     - output hold +11.9 ps (SS), +6.1 ps (FF)
+     - output hold +16.3 ps (SS), +9.0 ps (FF)
    * - stream (``det_*``)
-     - 0.7 ps
-     - output hold +21.2 ps (SS), +12.5 ps (FF)
+     - 0.8 ps
+     - output hold +21.5 ps (SS), +13.7 ps (FF)
    * - strobe (``period_strobe``)
      - 0.0 ps
      -
    * - scan
      - 0.7 ps
-     - output hold +23.6 ps (SS), +14.1 ps (FF)
+     - output hold +24.8 ps (SS), +14.2 ps (FF)
    * - resets
      -
-     - input setup +227.1 ps (SS), +165.0 ps (FF)
+     - input setup +232.2 ps (SS), +169.4 ps (FF)
 
 The models are nominal. They carry no OCV, so the chip must apply its own
 derate; the block's own sign-off applies 5% early and late on cells and

@@ -153,3 +153,19 @@ as the flow reports it (taps included).
      - 0
      - 0
      - 24,517
+   * - ``release_1_2``, sixth start, fourth ECO stage
+     - final views (stopped in the hold reports to start the fifth stage): 50 pins over 320 ps on one 122-load net, ``rx0_clk`` skew 81.9 ps
+     - -9.6 (final views, extracted)
+     - -93.3
+     - +10.5 (``func``, fast corner alone)
+     - 0
+     - 0
+     - 24,640
+   * - ``release_1_2``, sixth start, fifth ECO stage
+     - GDS and sign-off run: SIGNOFF PASS, 29 checks passed; measurements, hand-off and model check passed
+     - +14.0 (final views, extracted)
+     - 0
+     - +9.4 (``func`` and ``shift``, fast corner alone)
+     - 0
+     - 0
+     - 24,680

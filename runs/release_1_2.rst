@@ -6,9 +6,9 @@ that ``signoff``'s ``lock`` check compares the locked files, with the
 flow's default of 10 threads and 8 cores for the ``signoff run``. The
 first clone (``/work/release12``) started with an empty build folder; it
 was started three times, each time on the stages that the last one left,
-since a stage reruns only when its inputs change by content. The fourth
-and fifth starts ran in new clones (``/work/release12b``,
-``/work/release12c``) whose build folders received copies of the stage
+since a stage reruns only when its inputs change by content. The fourth,
+fifth and sixth starts ran in new clones (``/work/release12b``,
+``/work/release12c``, ``/work/release12d``) whose build folders received copies of the stage
 databases that the earlier starts had left and whose inputs had not
 changed; their content checksums were equal, so those stages did not run
 again.
@@ -16,7 +16,7 @@ again.
 .. list-table::
    :header-rows: 1
 
-   * - Start (UTC, 2026-12-25)
+   * - Start (UTC, 2026-12-25 unless given)
      - Commit
      - Stages run
      - End
@@ -60,6 +60,14 @@ again.
      - the sign-off run failed ``slack`` (hold -1.2 ps) and
        ``electrical`` (5 pins over 320 ps), and the own tree measurement
        failed on the lane clocks' skew; the hand-off and model check passed
+   * - 2026-12-26 02:37
+     - ``b199935`` (fourth ECO stage), then ``df43207`` (fifth ECO stage)
+     - extraction and the fourth ECO stage, final views (stopped in the
+       hold reports); from 04:14 extraction and the fifth ECO stage, final
+       views, then the sign-off run beside the measurements, hand-off and
+       model check
+     - ``make signoff: PASS``: SIGNOFF PASS (29 checks passed, 5 not
+       applicable); measurements, hand-off and model check passed
 
 First start: one FFT part torn apart
 ------------------------------------
@@ -307,11 +315,6 @@ buffer for 24 of its far pins), but a buffer at a single far pin leaves the
 resistive wire in front of it, and its hold repair, on estimated wires,
 left one endpoint 1.2 ps short.
 
-.. image:: release_1_2.png
-
-Flip-flops coloured by unit, SRAMs hatched (``make picture`` on the fifth
-start's ``6_final.odb``).
-
 The fifth start's sign-off run (``signoff run -j 8 --record``) failed:
 
 - ``slack``: hold -1.2 ps at FF in ``func`` and ``shift``, the one path
@@ -340,6 +343,131 @@ The hand-off passed (the abstract routed all 371 pins in a trial top), and
 the model check passed all four views within 2 ps.
 
 
+Sixth start: fourth and fifth ECO stages
+----------------------------------------
+
+The sixth start ran in a new clone (``/work/release12d``) at commit
+``b199935``, its build folder holding copies of the fifth start's stage
+databases up to the third ECO stage (content checksums equal, so those
+stages did not run again).
+
+The fourth ECO stage (``flow/eco4.tcl``) reads the third one's database
+and extracted wires. It read the fifth start's lane trees first: the far
+sinks' arrivals are a long leaf wire (66 ps over 90 um at SS for lane 0's
+``ram_wdata[11]``) behind a leaf buffer, then the third stage's buffer.
+So each third-stage buffer whose sinks arrive more than 60 ps after its
+lane's earliest sink takes its clock from the lowest net up its own tree
+at which an estimate of 0.65 ps per um of wire meets that: 5 buffers of
+``rx0_clk`` and 3 of ``rx1_clk`` moved, 6 of them to the lane root's net.
+A net with an input over 290 ps at any corner gets a ``BUFx16f`` beside
+a weak driver or halfway from a strong one (8 nets, the two third-stage
+buffers at 331 and 336 ps among them). Timing repair with a hold margin
+of 15 ps added 915 hold buffers in ``func`` and 44 in ``shift``; the
+block was routed again without violation (861,686 um, no antenna
+violation; stage 3,152 s, 26.7 GB).
+
+Its own report after repair read the moved buffers' sinks at 116 ps,
+which is the timer without any wire to them: the moved pins are not in the
+extracted parasitics of their new nets, and the stage does not estimate
+them. The decisions were taken before that, on the extracted wires, and
+only the stage's log lines and its view of paths at those sinks are
+affected; the next extraction is exact.
+
+The fourth stage's final views (kept beside the build folder, since the
+fifth stage's replaced them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - ``core_clk`` setup at SS, ``func`` / ``shift``
+     - -9.6 ps (TNS -93.3 ps) / +23.3 ps: every failing path runs through
+       ``load_slew15641``, a ``BUFx24`` driving 122 loads in the peak
+       search, all within 17 x 11 um, whose far pins now see 353 ps and
+       whose NAND2 loads take 142 ps
+   * - hold at FF, ``func`` (fast corner alone)
+     - +10.5 ps
+   * - transition over 320 ps
+     - 50 pins, all loads of that net, up to 353.2 ps; at the third
+       stage's routing the same net and placement stayed under 290 ps
+   * - lane trees at SS (``tools/clock_insertion`` on the final SPEF)
+     - ``rx0_clk`` skew 81.9 ps (fail), ``rx1_clk`` 78.4 ps: the six
+       buffers moved to the lane roots' nets drove their sinks at 139.5 to
+       150.8 ps, the earliest of their lanes, against the estimate's 177
+       to 210 ps; the root nets' wires are faster than the leaf wires that
+       set the rate
+
+The final views of the fourth stage were stopped by hand in the hold
+report of ``shift``, to start the fifth stage.
+
+The fifth ECO stage (``flow/eco5.tcl``, commit ``df43207``) reads the
+fourth one's database and extracted wires. Each moved buffer with a sink
+more than 70 ps before its lane's latest takes the slowest
+threshold-voltage flavour of the same cell that keeps its sinks no later
+than that latest one, timed on the extracted wires, since the flavours
+share one layout: 4 of ``rx0_clk`` and 2 of ``rx1_clk`` went from SLVT to
+RVT, and the stage's timer read the skew at 65.5 ps and 61.9 ps. A net
+with an input over 270 ps and more than 48 loads has its loads gathered in
+groups within 20 um, at most 24 to a group, each behind a ``BUFx16f`` at
+its centre; nets with fewer loads are buffered as in the fourth stage.
+Then timing is repaired as in the fourth stage and the block routed again.
+
+In the sixth start the fifth stage buffered 41 nets: 8 of more than 48
+loads split into 33 groups (the 122-load net into 6), and 33 with one
+buffer each. Repair resized 2 cells and added 191 hold buffers in ``func``
+and 4 in ``shift``; the stage's own timer then read +15.3 ps of setup and
++15.0 ps of hold. 330 cells were new, resized or moved, and 127,573 nets
+were routed again without violation (862,064 um, no antenna violation;
+stage 3,439 s, 26.8 GB).
+
+The final views ran by ``make final`` up to the extraction and into the
+timing report. Then, to start the sign-off run about 25 minutes sooner,
+the GDS was streamed by hand with the recipe's own ``klayout`` command
+(into a scratch file, moved into place when done), ``make`` was stopped,
+the timing report ran on to its end, and the two hold reports were run by
+hand with the recipe's command beside the sign-off run (six threads
+instead of ten). ``make signoff`` then found the final views up to date and
+started the sign-off run, the measurements, the hand-off and the model
+check at 05:40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sixth start)
+     - Result
+   * - ``core_clk`` setup at SS, ``func`` / ``shift`` (final views)
+     - +14.0 ps / +21.8 ps; lane clocks +25.9 ps and more
+   * - transition, capacitance, fanout (final views)
+     - no violator
+   * - lane trees at SS (``make measure``)
+     - ``rx0_clk`` skew 65.4 ps, ``rx1_clk`` 60.4 ps (52.6 and 50.7 ps at
+       FF); insertion within 350 ps (``core_clk`` 338.7 ps at SS)
+   * - cell area (final views)
+     - 24,680 um2, 52% of the core
+
+.. image:: release_1_2.png
+
+Flip-flops coloured by unit, SRAMs hatched (``make picture`` on the sixth
+start's ``6_final.odb``; the file came out byte for byte as the fifth
+start's, since no ECO stage moves a flip-flop).
+
+The sixth start's sign-off run (``signoff run -j 8 --record``, 05:40 to
+07:23) ended ``SIGNOFF PASS marten_corr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record``. ``slack`` passed 36 of 36 items (setup
+and hold at SS, TT and FF in both modes), ``electrical`` 13 of 13,
+``clocks`` 40 of 40, ``ir`` 2 of 2 (1.27% static drop on ``VDD``, 1.28%
+on ``VSS``, limit 2%), ``crossings`` 5 of 5 (148 crossings), ``drc``,
+``lvs``, ``gatesim``, ``equiv``, ``bench`` (20 of 20), ``coverage`` and
+``mutants`` among the others; ``faults`` 8 of 8, the Gray-bus fault among them (``FAIL lane 0 write pointer: 6 bits, spread 568.4 ps``). Its
+figures are in ``runs/signoff.csv`` (``--record``).
+
+Beside it, the measurements passed: the trees (above), the Gray buses
+(spread at most 84.1 ps, delay at most 206.4 ps), the SLVT share (8.6%),
+utilization (49.9% at the floorplan, 51.7% final), the reset simulation
+(6 of 6) and the scan shift simulation (16 chains). The hand-off passed
+(the abstract routed all 371 pins in a trial top), and the model check
+passed all four views within 2 ps (largest judged difference 0.8 ps).
+
 Global placement
 ----------------
 
@@ -361,12 +489,13 @@ looked for; their logs are not kept.
 Not checked
 -----------
 
-- A release run from an empty build folder of the final commit: the fourth
-  and fifth starts took copies of the earlier starts' stage databases.
+- A release run from an empty build folder of the final commit: the fourth,
+  fifth and sixth starts took copies of the earlier starts' stage
+  databases.
+- The fourth ECO stage's final hold report in ``shift``, and its GDS:
+  stopped to start the fifth stage.
 - The fourth start's sign-off checks that had not reported when it was
   stopped, and its summary.
 - Why global placement scattered the lanes' write-side registers and
   spread the wire length; only its result was read.
-- A fourth ECO pass for the fifth start's hold, transition and lane-skew
-  misses: not run.
 

@@ -13,17 +13,16 @@ AXI4-Stream port; registers and the code memory are on AHB-Lite.
 The block is flat, in ASAP7, with a 1.2 GHz core clock, 13 SRAM macros and
 about 123,000 cells (synthesized) at `LAGS` = 40.
 
-![Routed layout of release 1.2 (release run, fifth start), flip-flops coloured by unit](runs/release_1_2.png)
+![Routed layout of release 1.2 (release run, sixth start), flip-flops coloured by unit](runs/release_1_2.png)
 
-**Release 1.2 is not signed off.** Its RTL (seven repairs on release 1.1)
+**Release 1.2 is signed off.** Its RTL (seven repairs on release 1.1)
 passes the bench, coverage and mutants. Its release run (run record
-*Release 1.2: the release run*, fifth start, commit `a641293`) routed the
-design without violation through three ECO stages and reached the
-sign-off run, which ended SIGNOFF FAIL on three checks: `slack` (hold -1.2 ps at one path), `electrical` (5 pins over the 320 ps transition limit, up to 335.9 ps) and `faults` (the planted fault that moves a Gray bus's first stage was not caught on this database); the own tree measurement failed
-too (lane clocks `rx0_clk` and `rx1_clk` at 94.0 and 99.1 ps of skew at SS
-against 80 ps). Setup is met (+9.3 ps at SS on the extracted wires). Releases
-1.0 and 1.1 stay signed off, and the chip's figures in *Marten-CORR
-integration notes* are still release 1.0's.
+*Release 1.2: the release run*, sixth start, commits `b199935` and
+`df43207`) routed the design through five ECO stages, and its sign-off run
+ended SIGNOFF PASS (29 checks passed, 5 not
+applicable). The own measurements, the hand-off and the
+model check passed beside it. The chip's figures in *Marten-CORR
+integration notes* are release 1.2's, from that run.
 
 Earlier releases: release 1.0 is commit `e9206ef` (run record *Release
 1.0, LAGS 40: the release run*). Release 1.1 is commit `3706a08`, the
@@ -38,11 +37,14 @@ Release 1.2 is a new layout from the RTL, with the same floorplan, pins,
 clocks and constraints as release 1.0. Its RTL is release 1.1's with seven
 repairs (run record *Release 1.2: seven repairs and the reset simulation*).
 Its flow adds a placement step that gathers the cones of failing endpoints,
-and three ECO stages on the routed database: the first repairs slew, setup
+and five ECO stages on the routed database: the first repairs slew, setup
 and hold on the extracted wires, the second repairs what the first one's
-estimates missed, and the third buffers the far sinks of nets over their
-transition limits. Each ECO stage then routes the whole block again (run
-record *Release 1.2: the release run*).
+estimates missed, the third buffers the far sinks of nets over their
+transition limits, the fourth hangs the far lane sinks' clock buffers
+higher up their trees and buffers slow data nets, and the fifth gives the
+lane buffers that came out too early a slower threshold-voltage flavour
+and splits the loads of slow high-fanout nets. Each ECO stage then routes
+the whole block again (run record *Release 1.2: the release run*).
 
 For software:
 - A summary that arrives while the waiting summary is being written into
@@ -62,18 +64,20 @@ For software:
   `CODE_STEP` resets to 40 (`LAGS`).
 
 For the chip: ports, pins, outline, macros, clocks and constraints are as
-in release 1.0. Every hand-off view is rebuilt by `make signoff`; the
-figures that the chip uses (clock insertion, Gray buses, timing models) in
-*Marten-CORR integration notes* stay release 1.0's until release 1.2 is
-signed off.
+in release 1.0. Every hand-off view is rebuilt by `make signoff`. The
+figures that the chip uses (clock insertion and budget references, Gray
+buses, timing models) change with the new layout; *Marten-CORR
+integration notes* gives release 1.2's. The lane clocks' insertion is
+larger than in release 1.0 (up to 221 ps at SS, against 111 ps), since
+some lane registers lie far from their lane.
 
 ## Targets and results
 
 The bench, coverage and mutant figures come from `signoff run --only
 lock,design,bench,coverage,mutants` on commit `00ce32b` (RTL and bench as
-in `3f5bb78` and in `a641293`); the release run's sign-off run passed
+in `3f5bb78` and in `df43207`); the release run's sign-off run passed
 bench, coverage and mutants again. The layout figures come from the
-release run's fifth start at commit `a641293`: its final reports, its
+release run's sixth start at commit `df43207`: its final reports, its
 `signoff run` and its measurements (run record *Release 1.2: the release
 run*).
 
@@ -88,14 +92,14 @@ run*).
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff` mutants |
 | Reset simulation | no unknown control output | 6 of 6 judged outputs: `hreadyout`, `hresp`, `det_tvalid` and `det_tlast` from reset through one dwell, `hrdata` at the end of every read, `det_tdata` in every stream beat; `scan_out` not judged, since the RTL ties it to 0 | `tools/reset_sim` |
 | Clock-domain crossings | every crossing under an entry | 148 crossings on the routed netlist, each under an entry | `signoff` crossings |
-| Setup, `core_clk` at SS | 0 | +9.3 ps in `func`, +20.6 ps in `shift` (final views, extracted wires) | release run, fifth start |
-| Hold at FF | 0 | -1.2 ps in `func` at one lane-0 scan path behind a clock buffer of the third ECO stage (final views, fast corner alone) | release run, fifth start |
-| Transition | Liberty's 320 ps | 5 pins over, up to 335.9 ps (final views) | release run, fifth start |
-| Clock trees at SS | insertion at most 350 ps, skew at most 80 ps | `core_clk` 339.7 ps, 56.5 ps; `rx0_clk` 256.9 ps, 94.0 ps; `rx1_clk` 257.8 ps, 99.1 ps (fail); `rx2_clk`, `rx3_clk`, `hclk` within | `make measure`, fifth start |
-| SLVT share; utilization | at most 28%; 45 to 55% at the floorplan | 8.7%; 49.9% at the floorplan, 51.4% final | `make measure`, fifth start |
-| Routing | no violation | 0 after each of the three ECO stages' routing (860,861 um of wire) | release run, fifth start |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed: failed `slack` (hold -1.2 ps, 1 of 38,674 endpoints), `electrical` (5 pins, up to 335.9 ps at SS) and `faults` (`gray_first_stage_moved` not caught); `clocks`, `drc`, `lvs`, `crossings`, `mutants`, `gatesim` and `ir` (1.27% and 1.28% static drop, limit 2%) among those passed | `signoff run`, fifth start |
-| Other own measurements, hand-off, model check | each passes | trees fail (lane skew above); Gray buses, SLVT share, utilization, reset simulation (6 of 6), scan shift (16 chains), hand-off and model check (4 views within 2 ps) pass | `make signoff`, fifth start |
+| Setup, `core_clk` at SS | 0 | +14.0 ps in `func`, +21.8 ps in `shift` (final views, extracted wires) | release run, sixth start |
+| Hold at FF | 0 | +9.4 ps in `func` and in `shift` (final views, fast corner alone) | release run, sixth start |
+| Transition, capacitance | Liberty's 320 ps, 23.04 fF | no pin over (final views and sign-off) | release run, sixth start |
+| Clock trees at SS | insertion at most 350 ps, skew at most 80 ps | `core_clk` 338.7 ps, 55.4 ps; `rx0_clk` 221.2 ps, 65.4 ps; `rx1_clk` 216.1 ps, 60.4 ps; `rx2_clk`, `rx3_clk`, `hclk` within (and at FF) | `make measure`, sixth start |
+| SLVT share; utilization | at most 28%; 45 to 55% at the floorplan | 8.6%; 49.9% at the floorplan, 51.7% final | `make measure`, sixth start |
+| Routing | no violation | 0 after each of the five ECO stages' routing (862,064 um of wire) | release run, sixth start |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable: `slack` (36 items), `electrical`, `clocks`, `drc`, `lvs`, `crossings` (148), `mutants`, `gatesim`, `faults` (8 of 8) and `ir` (1.27% and 1.28% static drop, limit 2%) among them | `signoff run`, sixth start |
+| Other own measurements, hand-off, model check | each passes | trees, Gray buses, SLVT share, utilization, reset simulation (6 of 6), scan shift (16 chains), hand-off and model check (4 views within 2 ps) pass | `make signoff`, sixth start |
 
 
 The IR analysis counts the specification's SRAM power (30 mW for the 13
@@ -132,8 +136,9 @@ Known limitations:
 - The `rtl` check passes with a list of registers that synthesis merged or
   removed (`[[retimed]]` in the sign-off configuration); what they feed
   rests on random runs there, not on a proof.
-- The IR analysis is pessimistic in the SRAMs: it charges about 77 mW of
-  SRAM power against the specification's 30 mW.
+- The IR analysis is pessimistic in the SRAMs: release 1.0's analysis
+  charged about 77 mW of SRAM power against the specification's 30 mW
+  (release 1.2's share was not read).
 - The SRAMs are the kit's fakeram and fakeregfile macros: abstract, Liberty
   at a typical corner only (sign-off derates them 10%) and no layout, so the
   GDS holds empty SRAM cells.
@@ -171,7 +176,7 @@ Closed:
   Each of release 1.2's repairs has a check that fails on the RTL without
   it.
 - The flow from synthesis to GDS, each stage saving its database
-  (`flow/`), with three scripted ECO stages on the routed database.
+  (`flow/`), with five scripted ECO stages on the routed database.
 - Static IR drop, hold buffers and the final stage's timing reports (run
   records *Power grid for the IR drop, LAGS 40: where the drop sits* and
   *Hold buffers, LAGS 40: where the tree stage's 13,311 came from*).
@@ -181,22 +186,12 @@ Closed:
   checks on planted faults*); the quicker faults are `[[fault]]` entries of
   the sign-off configuration.
 - Releases 1.0 and 1.1, each from one `make signoff` in a clean checkout.
-- Release 1.2's RTL: the seven repairs with their bench checks, the
-  reset simulation's six judged outputs with a planted fault for each data
-  output, and the specification and interface corrections.
+- Release 1.2: the seven repairs with their bench checks, the reset
+  simulation's six judged outputs with a planted fault for each data
+  output, the specification and interface corrections, and its layout,
+  signed off in the release run's sixth start.
 
 Open:
-- Release 1.2's sign-off. The release run's fifth start failed the
-  sign-off run's `slack` (hold -1.2 ps), `electrical` (5 pins) and
-  `faults` (the Gray-bus fault `gray_first_stage_moved` not caught on
-  this database, not looked into) and the own lane-tree skew (94.0 and
-  99.1 ps against 80). The way on, from
-  the fifth start's reports: mend the lane registers' placement itself
-  (below), or, on this database, a fourth ECO pass that repairs hold with
-  more margin behind the new clock buffers, balances the lane trees'
-  other sinks against the new buffers, and buffers the east-edge data
-  pins halfway along their wire rather than at the pin, then `make
-  signoff` again.
 - Global placement of release 1.2's netlist ran to its overflow target and
   gave about 30% more half-perimeter wire length than a run on release
   1.1's RTL, whose global placement stopped on a divergence (GPL-0998) and
@@ -204,17 +199,28 @@ Open:
   run*). It tore one FFT part apart, which the placement step that gathers
   failing cones mended, and it scattered some of the lanes' write-side
   registers over the die (lane 0's `ram_wdata[17]` at x 121 um, y 3 um,
-  against its SRAM at the west edge), which the third ECO stage only
-  buffers. The cause in global placement was not looked into.
+  against its SRAM at the west edge), which the ECO stages only buffer
+  and balance, so the lane trees reach 221 ps of insertion at SS where
+  release 1.0's reached 111 ps. The cause in global placement was not
+  looked into.
 - Each ECO stage estimates the nets that it changes (Steiner trees, or
   global routes) and then routes the whole block again, so its result is
   known only from the next extraction: the first stage's +15.3 ps became
   -17.1 ps, the second's +15.9 ps +11.2 ps, the third's +15.5 ps +9.3 ps,
-  and a hold margin of 10 ps ended at -1.2 ps on one path.
+  the fourth's +15.1 ps -9.6 ps (a 122-load net that the new routing
+  slowed to 353 ps), and the fifth's +15.3 ps +14.0 ps; hold margins of
+  10 and 15 ps ended at -1.2 and +9.4 ps. The fourth stage's own timer does
+  not estimate the clock pins that it moves to other nets (it read them
+  without wire), and its wire rate for the lane roots was too slow, which
+  the fifth stage made good by threshold voltage.
+- The sixth start's final views were finished partly by hand, to start
+  the sign-off run sooner: the GDS was streamed with the recipe's own
+  command and the hold reports run beside the sign-off run (run record
+  *Release 1.2: the release run*).
 - The release run reused, through copies in new clones, the stage
   databases of its earlier starts whose inputs had not changed by content;
   no release run from an empty build folder has been made of the final
-  commit.
+  commit (about seven hours of flow and one of sign-off).
 - The specification's marker rule names usable lanes, but the RTL also
   drops the marker of a late word from a usable lane (read in the RTL, not
   simulated); the rule does not say so.
